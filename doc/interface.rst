@@ -1,0 +1,358 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, protocols and registers of the tile
+.. ===========================================================================
+
+==============================
+Tilapia-GEMV interface
+==============================
+
+1. Overview
+===========
+
+The tile computes ``y = W x`` for a matrix ``W`` of up to 4,096 rows by
+exactly 4,096 columns, held in the sixteen DRAM banks of one HBM channel, and
+a vector ``x`` of 4,096 BF16 elements, loaded through the activation-in
+stream. Each row gives one FP32 result on the result-out stream. Software
+programs the row count and the DRAM read latency over AHB-Lite, loads a
+vector, and starts the GEMV. The tile then issues one all-bank column command
+a cycle, multiplies the returning weights against the vector, and streams the
+results.
+
+Rows are processed eight at a time. Round ``n`` covers rows ``8n`` to
+``8n+7``, and partition ``p`` owns rows ``8n+2p`` (row A) and ``8n+2p+1``
+(row B) of every round. A GEMV of ``R`` rounds has ``8R`` rows.
+
+All times in this document are in cycles of the clock named for each port.
+
+2. Tile ports
+=============
+
+The ports of ``gemv_tile`` are listed below by interface. Every input is
+sampled by a register and every output is driven by a register, except the
+clocks, the resets and ``test_mode``.
+
+=====================  =====  ======  ============  ==============================
+Port                   Dir    Width   Clock         Function
+=====================  =====  ======  ============  ==============================
+``core_clk``           in     1       --            core clock, 850 MHz
+``core_rst_n``         in     1       async         core reset, active low
+``fabric_clk``         in     1       --            AHB-Lite clock, 400 MHz
+``fabric_rst_n``       in     1       fabric_clk    AHB-Lite reset (HRESETn)
+``tck``                in     1       --            JTAG clock, up to 50 MHz
+``trst_n``             in     1       async         JTAG reset, active low
+``bank_data``          in     1024    core_clk      bank weight beats
+``bank_valid``         in     16      core_clk      one valid per bank
+``act_data``           in     256     core_clk      activation beat, 16 BF16
+``act_first``          in     1       core_clk      beat 0 of a vector
+``act_last``           in     1       core_clk      beat 255 of a vector
+``act_valid``          in     1       core_clk      activation beat valid
+``act_ready``          out    1       core_clk      activation beat accepted
+``result_data``        out    128     core_clk      four FP32 results
+``result_last``        out    1       core_clk      last beat of a GEMV
+``result_valid``       out    1       core_clk      result beat valid
+``result_ready``       in     1       core_clk      result beat accepted
+``cmd_valid``          out    1       core_clk      column command valid
+``cmd_ready``          in     1       core_clk      column command accepted
+``cmd_round``          out    9       core_clk      round ``n``
+``cmd_row_b``          out    1       core_clk      0 for row A, 1 for row B
+``cmd_beat``           out    8       core_clk      column beat ``k``
+``hsel``               in     1       fabric_clk    AHB-Lite slave select
+``haddr``              in     12      fabric_clk    byte address
+``htrans``             in     2       fabric_clk    transfer type
+``hwrite``             in     1       fabric_clk    write
+``hsize``              in     3       fabric_clk    transfer size
+``hburst``             in     3       fabric_clk    burst type (ignored)
+``hprot``              in     4       fabric_clk    protection (ignored)
+``hwdata``             in     32      fabric_clk    write data
+``hready``             in     1       fabric_clk    previous transfer done
+``hreadyout``          out    1       fabric_clk    this slave done
+``hrdata``             out    32      fabric_clk    read data
+``hresp``              out    1       fabric_clk    always OKAY (0)
+``tms``                in     1       tck           test mode select
+``tdi``                in     1       tck           test data in
+``tdo``                out    1       tck (fall)    test data out
+``scan_in``            in     24      --            scan chain inputs
+``scan_out``           out    24      --            scan chain outputs
+``scan_enable``        in     1       --            scan shift enable
+``test_mode``          in     1       --            scan test mode
+=====================  =====  ======  ============  ==============================
+
+Bank ``4p+b`` is bank ``b`` of partition ``p``, on
+``bank_data[64*(4p+b) +: 64]`` and ``bank_valid[4p+b]``. ``tdo`` is driven at
+all times. It carries the last bit shifted out in Shift-IR and Shift-DR and is
+0 in every other state, because the tile has no pads and nothing else shares
+the line.
+
+3. Data layout
+==============
+
+Column ``c`` of the matrix and element ``c`` of the vector belong to column
+beat ``k = c / 16`` and bank ``b = (c / 4) mod 4``, at lane ``j = c mod 4``
+within the bank's beat. The layouts of the ports follow from this, as given in
+the table below.
+
+====================================  ==========================================
+Field                                 Contents
+====================================  ==========================================
+``act_data[16*i +: 16]`` of beat k    element ``16k + i`` of the vector
+``bank_data[64*(4p+b) + 16*j +: 16]`` weight of row ``8n + 2p + r``, column
+                                      ``16k + 4b + j``, for the command
+                                      (``n``, ``r``, ``k``)
+``result_data[32*i +: 32]`` of beat m  result of row ``4m + i``
+====================================  ==========================================
+
+4. Activation-in stream
+=======================
+
+The stream is valid and ready. A beat is transferred at a ``core_clk`` edge at
+which ``act_valid`` and ``act_ready`` are both high. A vector is 256 beats, the
+first marked by ``act_first`` and the last by ``act_last``. A source must keep
+the beat stable while ``act_valid`` is high and ``act_ready`` is low.
+
+The loader writes the vector into the next-vector memory and sets the
+vector-ready flag (``STATUS.vector_ready``) when beat 255 is written.
+``act_ready`` is low while the vector-ready flag is set, while the next-vector
+memory is being copied to the partitions, while BIST runs, and while the core
+is in reset. A vector can therefore be loaded while a GEMV runs, and the next
+vector waits in the tile until the next start takes it.
+
+Framing errors are handled as follows.
+
+* A beat with ``act_first`` starts a new vector, and any partly loaded vector
+  is discarded.
+* After a core reset, beats are accepted and dropped until one with
+  ``act_first`` arrives. Each dropped beat sets ``ERROR.act_dropped``. A vector
+  that starts on the first beat after reset is therefore kept whole.
+* ``act_last`` on a beat other than beat 255, or beat 255 without
+  ``act_last``, discards the vector and sets ``ERROR.act_framing``. Beats are
+  then dropped until the next ``act_first``.
+
+5. Column command port
+======================
+
+The port is valid and ready. The sequencer holds a command and its fields
+stable while ``cmd_valid`` is high and ``cmd_ready`` is low. A command is
+accepted at an edge at which both are high. Commands are issued in the order
+(``n``, A, ``k``), (``n``, B, ``k``) for ``k`` from 0 to 255 within each round
+``n``, and rounds in increasing order, so a round is 512 commands.
+
+Every bank returns the beat of an accepted command exactly ``L`` edges after
+the edge that accepted it, where ``L`` is ``LATENCY.cycles``, and raises its
+``bank_valid``. The banks never stall. Each partition takes a beat only at an
+edge at which it expects one, and counts any other bank beat as
+``ERROR.unexpected_beat``. An expected beat whose four ``bank_valid`` bits are
+not all high sets ``ERROR.missing_valid``, and its weights are used as they
+are. Beats of commands that were accepted before a core reset are dropped in
+this way.
+
+A GEMV issues commands only while a result word is free, so results that have
+not been sent are never overwritten (section 7).
+
+6. Partial sums and timing
+==========================
+
+The latency from a bank beat to its row's partial sum is 10 cycles, and at
+most 12. The sequencer collects the eight results of a round 13 edges after
+the edge at which the round's last bank beat was due. A partition that has not
+delivered its pair by then sets ``ERROR.psum_late``.
+
+Sustained throughput is one command a cycle, which is 64 multiply-accumulate
+operations a cycle at 16 lanes a partition.
+
+7. Result-out stream
+====================
+
+The results of round ``n`` of all GEMVs are written as words of eight FP32
+values into a ring of 512 words. Each word goes out as two beats, rows
+``8n`` to ``8n+3`` first. ``result_last`` marks the last beat of each GEMV.
+The stream is valid and ready, with the usual rules: a beat is held while
+``result_valid`` is high and ``result_ready`` is low.
+
+The sequencer starts a round only when a ring word is free, and a word is
+freed when its second beat has been sent. Holding ``result_ready`` low
+therefore stalls the command stream once 512 rounds are waiting, and never
+loses a result.
+
+8. Starting a GEMV
+==================
+
+A GEMV is started by the ``START_GEMV`` command (section 10). The start is
+accepted only when all of the following hold:
+
+* the vector-ready flag is set;
+* no GEMV is issuing commands or waiting for its last partial sums;
+* fewer than two GEMVs have results that are not yet sent;
+* BIST is not running;
+* ``ROUNDS.count`` is from 1 to 512 and ``LATENCY.cycles`` is from 4 to 63.
+
+A refused start sets ``ERROR.start_refused`` and has no other effect. An
+accepted start copies ``ROUNDS`` and ``LATENCY`` into the core domain, and the
+GEMV uses only that copy until its last result has been sent. Register
+writes and a fabric reset during a GEMV therefore change nothing until the
+next start. The accepted start copies the next-vector memory to the four
+partitions in 256 cycles, clears the vector-ready flag, and then issues the
+first command.
+
+9. Memory BIST
+==============
+
+BIST runs March C- on all 19 memories at once, with solid backgrounds:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. A run
+takes about 2,600 core cycles. It is started by ``START_BIST`` from AHB-Lite
+or by the ``BIST_CONTROL`` instruction of the TAP, and is accepted only when
+the tile is idle:
+
+* no GEMV is running or has results that are not yet sent;
+* no vector is partly loaded, and the vector-ready flag is clear;
+* BIST is not already running.
+
+A refused start sets ``ERROR.bist_refused``. While BIST runs, ``act_ready`` is
+low and GEMV starts are refused. BIST leaves every memory at zero, so a vector
+must be loaded again after it. When the run ends, ``BIST_FAIL`` holds one bit
+for each memory and ``STATUS.bist_done`` rises 64 core cycles later, so the
+fail bits are stable when done is read from either clock.
+
+======  ==============================================
+Bit     Memory
+======  ==============================================
+0 - 15  vector memory of bank ``b`` in partition ``p``,
+        bit ``4p + b``
+16      next-vector memory
+17      result memory 0 (ring words 0 to 255)
+18      result memory 1 (ring words 256 to 511)
+======  ==============================================
+
+10. AHB-Lite registers
+======================
+
+The slave answers every transfer with OKAY. Registers are 32 bits wide at
+word addresses ``haddr[11:2]``, and every transfer size is treated as a word
+access. Unmapped addresses read as 0 and ignore writes. A write to ``COMMAND``
+is held with ``hreadyout`` low until the previous command has been taken by the
+core domain, so commands are never lost or merged. The register map is given
+below.
+
+=======  ============  ======  ==========  ===================================
+Offset   Name          Access  Reset       Fields
+=======  ============  ======  ==========  ===================================
+0x000    ``ID``        RO      0x47454D56  constant
+0x004    ``COMMAND``   WO      --          bit 0 ``START_GEMV``, bit 1
+                                           ``START_BIST``, bit 2
+                                           ``CLEAR_ERRORS``
+0x008    ``ROUNDS``    RW      0x001       bits 9:0 ``count``, rounds of 8
+                                           rows
+0x00C    ``LATENCY``   RW      0x10        bits 5:0 ``cycles``, DRAM read
+                                           latency ``L``
+0x010    ``STATUS``    RO      --          see below
+0x014    ``ERROR``     RO      0           sticky, see below
+0x018    ``BIST_FAIL`` RO      0           bits 18:0, section 9
+=======  ============  ======  ==========  ===================================
+
+A ``COMMAND`` write with several bits set performs them in the order
+``CLEAR_ERRORS``, ``START_GEMV``, ``START_BIST``, as one command. A write with
+no bit set is ignored.
+
+The ``STATUS`` fields are listed below.
+
+====  ==================  =======================================================
+Bit   Name                Meaning
+====  ==================  =======================================================
+0     ``busy``            a GEMV is copying its vector, issuing commands or
+                          waiting for partial sums
+1     ``results_pending`` results are waiting in the ring
+2     ``vector_ready``    a whole vector waits in the next-vector memory
+3     ``bist_busy``       BIST is running
+4     ``bist_done``       the last BIST run has ended (cleared by the next start)
+5     ``bist_fail``       any bit of ``BIST_FAIL`` is set
+6     ``command_pending`` a ``COMMAND`` write has not yet been taken
+====  ==================  =======================================================
+
+The ``ERROR`` bits are set by the core domain and cleared only by
+``CLEAR_ERRORS`` or a core reset. They are listed below.
+
+====  =====================  ===================================================
+Bit   Name                   Set when
+====  =====================  ===================================================
+0     ``start_refused``      a GEMV start is refused (section 8)
+1     ``bist_refused``       a BIST start is refused (section 9)
+2     ``unexpected_beat``    a bank beat arrives when none is expected
+3     ``missing_valid``      an expected beat lacks a ``bank_valid`` bit
+4     ``act_dropped``        activation beats were dropped after a core reset
+5     ``act_framing``        a vector had a wrong ``act_first`` or ``act_last``
+6     ``psum_late``          a partial sum missed its deadline
+7     ``command_aborted``    a command was in flight across a core reset and
+                             was not performed
+====  =====================  ===================================================
+
+Status and error bits reach ``fabric_clk`` and ``tck`` through two-flop
+synchronizers, so a read returns the state of a few cycles earlier.
+
+11. JTAG TAP
+============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It has no
+boundary-scan register, because the tile has no pads, so EXTEST and
+SAMPLE/PRELOAD are not provided. Capture-IR loads ``0101``. Test-Logic-Reset,
+entered by ``trst_n`` or by five cycles of ``tms`` high, selects ``IDCODE``.
+The instructions are listed below.
+
+=======  =================  ======  =============================================
+Code     Instruction        DR      Function
+=======  =================  ======  =============================================
+0001     ``IDCODE``         32      captures 0x1047_E0F1
+1000     ``BIST_CONTROL``   1       Update-DR with 1 sends ``START_BIST``
+1001     ``BIST_STATUS``    32      captures bits 18:0 ``BIST_FAIL``, bit 19
+                                    ``bist_busy``, bit 20 ``bist_done``, bit 21
+                                    ``bist_refused``, bits 31:22 zero
+1111     ``BYPASS``         1       captures 0
+others   ``BYPASS``         1       captures 0
+=======  =================  ======  =============================================
+
+A ``START_BIST`` sent by the TAP while its previous command is still in flight
+is ignored. Bit 21 of ``BIST_STATUS`` is ``ERROR.bist_refused``.
+
+12. Clock domains and resets
+============================
+
+The three clocks are asynchronous to each other. Commands cross from
+``fabric_clk`` and ``tck`` to ``core_clk`` by four-phase request and
+acknowledge handshakes, and status returns through two-flop synchronizers.
+The behaviour of a reset of each domain alone is given below.
+
+==================  ============================================================
+Reset               Effect
+==================  ============================================================
+``core_rst_n``      Passes through a two-flop synchronizer. Resets the
+                    sequencer, the partitions, the loader, the ring (unsent
+                    results are lost), the configuration copy, the error bits
+                    and BIST. ``cmd_valid``, ``result_valid`` and
+                    ``act_ready`` are low from the first edge of reset until
+                    two edges after it ends. Bank beats still in flight are
+                    dropped with ``ERROR.unexpected_beat``. A command
+                    whose request is high when the core leaves reset is
+                    acknowledged without being performed, and sets
+                    ``ERROR.command_aborted``. The core takes a new command
+                    only after it has seen the request low.
+``fabric_rst_n``    Released on a ``fabric_clk`` edge and registered once. Resets
+                    the AHB-Lite registers and the fabric half of the
+                    handshake. A GEMV or BIST run in progress goes on with
+                    its own copy of the configuration. A command whose write
+                    has completed but which the core has not yet taken may
+                    be lost. The slave takes the address phase in the first
+                    cycle after reset.
+``trst_n``          Asynchronous. Resets the TAP and its half of the
+                    handshake. A BIST run in progress goes on.
+==================  ============================================================
+
+While the reset of one side is asserted, the other side holds its half of
+every handshake idle, so a reset never replays a command.
+
+13. Test ports
+==============
+
+``test_mode`` is 0 in functional operation and 1 during scan test.
+``scan_enable`` selects shift. The 24 chains run from ``scan_in[i]`` to
+``scan_out[i]``: chains 0 to 19 are the five chains of each partition
+(partition ``p`` has chains ``5p`` to ``5p+4``), and chains 20 to 23 are the
+top's. The chain definitions are delivered with the layout.

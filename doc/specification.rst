@@ -1,0 +1,245 @@
+.. ===========================================================================
+.. specification.rst
+.. Tilapia-GEMV block specification and plan
+.. ===========================================================================
+
+==================================
+Tilapia-GEMV block specification
+==================================
+
+1. Design
+=========
+
+Tilapia-GEMV is the BF16 matrix-vector tile of one HBM channel on the base
+die. The base die carries sixteen tiles, one per channel. Weights stream from
+the channel's sixteen DRAM banks, four BF16 values a bank a beat, and are
+multiplied against a 4,096-element activation vector held in the tile. Each
+matrix row is reduced to one FP32 result. With 16 lanes in each of four
+partitions, the tile retires 64 multiply-accumulate operations (MACs) a
+cycle at 850 MHz.
+
+The wide, shallow datapath follows the stream architecture of *A 5.5GHz
+0.84TOPS/mm2 Neural Network Engine with Stream Architecture and Resonant
+Clock Mesh* (section III): weights stream every cycle against held inputs,
+into a low-fanout adder tree, so no operand is ever realigned in a deep
+serial pipeline.
+
+The tile is built in two levels. The partition ``gemv_partition`` is
+hardened once and placed four times, as ``u_partition0`` at the west to
+``u_partition3`` at the east. The top ``gemv_tile`` holds the streams, the
+row sequencer, the registers, the test logic and three SRAMs. The kit is
+ASAP7. Synthesis runs in OpenROAD-flow-scripts, and every later stage is a
+Tcl script of this repository.
+
+The ports, protocols and registers are given in the interface document
+(``doc/interface.rst``), and the arithmetic in ``doc/arithmetic.rst``.
+
+2. Main figures
+===============
+
+The main figures follow from the clock and the data sizes, as derived in the
+table below.
+
+=================================  ============  ==========================================
+Figure                             Value         Derivation
+=================================  ============  ==========================================
+Core clock period                  1.176 ns      850 MHz, rounded down to the picosecond
+Vector                             4,096 BF16    one partition's four 256 x 64 SRAMs hold
+                                                 one whole copy (65,536 bits)
+Activation-in beat                 16 BF16       256 bits, so 256 beats a vector
+Column beat of one partition       16 weights    4 banks x 4 BF16
+Beats a row in one partition       256           4,096 / 16
+Round                              512 cycles    rows A and B interleaved, 256 beats each
+Tile rate                          64 MAC/cycle  8 rows a round x 4,096 / 512
+Results                            4,096 FP32    ring of 2 x 256 words of 256 bits
+Result-out beat                    4 FP32        128 bits
+Vector load, partitions idle       about 516     256 stream writes, then 256 broadcast
+                                   cycles        reads of the single-port next-vector SRAM
+=================================  ============  ==========================================
+
+3. Units
+========
+
+The partition contains one lane group per bank and a shared reduction. Its
+units are listed below, one module a file.
+
+========================  =========================================================
+Unit                      Function
+========================  =========================================================
+``bank_input`` (x4)       bank port registers, beat acceptance, weight delay to
+                          meet the vector word
+``vector_store``          four ``sram_256x64`` wrappers, broadcast write port,
+                          vector word read once for both rows of a column beat
+``bf16_multiplier`` (x16) class decode, sign, exponent sum, 8 x 8 product
+``product_align``         largest exponent of 16 products, shift, truncate, negate
+``adder_tree``            16-input carry-save tree, Ladner-Fischer adder (fanout 3)
+``fp32_accumulator``      normalize, two interleaved FP32 accumulators, round
+``partition_control``     pair framing from the beat-expected strobe, error pulses,
+                          partial-sum output
+``memory_bist``           March C- engine for the four SRAMs
+========================  =========================================================
+
+The top's units are listed below.
+
+========================  =========================================================
+Unit                      Function
+========================  =========================================================
+``vector_loader``         activation-in stream into the next-vector SRAM, framing,
+                          vector-ready flag
+``vector_broadcast``      next-vector SRAM to the four partitions, two registered
+                          stages across the band
+``row_sequencer``         column commands, beat-expected strobes, ring credits,
+                          pair close by count
+``result_collector``      eight partial sums a round into one ring word
+``result_streamer``       ring to the result-out stream, four results a beat
+``ahb_registers``         AHB-Lite slave on ``fabric_clk``
+``jtag_tap``              IEEE 1149.1 TAP with BYPASS, IDCODE and BIST instructions
+``command_control``       command acceptance, configuration copy, error bits
+``handshake_sender``,     four-phase command crossings into ``core_clk``
+``handshake_receiver``
+``bist_controller``       March C- for the three 256 x 256 SRAMs, starts and
+                          collects all five engines
+wrappers                  ``sram_256x256``, ``sram_256x64``, ``clock_gate``,
+                          ``sync_cell``, ``reset_sync``
+========================  =========================================================
+
+4. Pipeline and deadline
+========================
+
+A bank beat must reach the partial-sum output within 12 cycles, because the
+sequencer closes rows by count. The partition takes 10 cycles from its bank
+port register to its partial-sum register. The stages are given in the
+arithmetic document, section 5. The top samples the partial sums 13 edges
+after the edge at which the pair's last beat was registered, and an RTL
+assertion checks that every partition delivered its pair by then.
+
+Rows A and B of a pair alternate beat by beat, so one vector SRAM read serves
+two consecutive beats, and each FP32 accumulator is updated every second
+cycle. This turns the FP32 add and round into a two-cycle loop.
+
+5. Clocks, resets and modes
+===========================
+
+The three clocks are listed below. They are asynchronous to each other.
+
+==============  ========  =============  ===========  ============
+Clock           Period    Reset          Setup unc.   Hold unc.
+==============  ========  =============  ===========  ============
+``core_clk``    1.176 ns  ``core_rst_n``  35 ps        8 ps
+``fabric_clk``  2.5 ns    ``fabric_rst_n`` 75 ps       8 ps
+``tck``         20 ns     ``trst_n``      75 ps        8 ps
+==============  ========  =============  ===========  ============
+
+Every register behind ``core_rst_n`` and ``fabric_rst_n`` has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. The TAP keeps the
+asynchronous ``trst_n`` of IEEE 1149.1 and is left out of the scan chains, so
+that scan shift can never reset or move the TAP that controls the test.
+
+The four modes are set by case analysis as given below.
+
+=============  ================================  =============  ===============  ==============
+Mode           Clock periods                      ``test_mode``  ``scan_enable``  BIST select
+=============  ================================  =============  ===============  ==============
+``func``       1.176, 2.5 and 20 ns              0              0                0
+``shift``      10 ns core and fabric, 20 ns TCK  1              free             free
+``capture``    functional                        1              0                free
+``bist``       functional                        0              0                1
+=============  ================================  =============  ===============  ==============
+
+``scan_enable`` is left free in ``shift`` with an input delay on the 10 ns
+clocks, so that its own tree and the shift path of every gated register are
+timed. The BIST select is the busy register of the BIST engine at each level.
+
+6. Floorplan
+============
+
+The floorplan follows the data flow. The figures below are first estimates
+until synthesis sets them, with 53% standard-cell utilization in the
+partition, counted as cell area over the core area less the macros and their
+halos.
+
+====================  ===========================================================
+Item                  Placement
+====================  ===========================================================
+Die                   440 x 220 um, 2:1
+Partitions            about 98 x 98 um each, in a row along the south edge,
+                      10 um channels (12 um at most)
+Partition SRAMs       two mirrored pairs along the partition's north edge, each
+                      pair's pins facing a shared channel
+Lane groups           bank ``b``'s lanes between its south pins and its SRAM
+Top band              north, about 105 um tall, the three 256 x 256 SRAMs
+                      upright with their pins facing the top logic
+Next-vector SRAM      near the middle of the band, to balance the broadcast
+Result SRAMs          toward the west, near the result-out pins
+Pins                  bank ports on the south edge under their partitions,
+                      ``core_clk`` at the northeast corner, all others on the
+                      west edge
+====================  ===========================================================
+
+Partitions route to M6 and hold their grid on M1 to M6, with their supply
+pins on M6. The top routes to M7. M8 and M9 form a mesh fed from bumps on a
+50 um pitch, with VDD and VSS offset by 25 um.
+
+7. Clock tree
+=============
+
+``core_clk`` enters at the northeast corner. A balanced trunk runs west along
+the south edge of the top band, with one tap above the clock pin of each
+partition, at the middle of its north edge. Each partition has its own tree.
+The budgets are 250 ps inside a partition and 550 ps from the tile pin to any
+flop, with 70 ps of flat skew, against limits of 600 ps and 100 ps. The
+SRAM clock pins join the register tree after it is built, at a node about
+50 ps ahead of the registers that drive them, so that the SRAM input hold of
+55 ps (derated) is met with few buffers.
+
+8. Power and IR drop
+====================
+
+Drops add across the levels, and the 3% limit holds at 1.25 times full-rate
+power, while sign-off measures at the workload's power. The limit is
+therefore shared as 0.5% for the partition and 1.9% for the top, together
+2.4%, which is 3.0% at 1.25 times the power. Macro power for the analysis is
+3 mW for each 256 x 64 SRAM and 6 mW for each 256 x 256 SRAM, added to the
+Liberty figure. At the top each partition counts with the power of its own
+run.
+
+9. Test
+=======
+
+Scan is full, with 24 balanced chains stitched in placement order: five in
+each partition and four at the top. The longest chain is at most 1,200 flops
+and the chains of one level lie within 5% of each other, which gives flop
+budgets of 5,700 in each partition and 4,560 at the top. A lockup latch
+(``DLLx1``) sits at the exit of each partition chain and wherever a top chain
+changes clock domain. Clock gates are ``ICGx1`` cells behind ``clock_gate``,
+with the test enable driven by ``scan_enable``.
+
+Memory BIST runs March C- at 850 MHz on all 19 SRAMs in parallel, with one
+engine in each partition and one at the top. It takes about 2,600 cycles and
+is started and read through the TAP or AHB-Lite (interface document,
+sections 9 to 11).
+
+10. Targets
+===========
+
+The targets hold at SS, 0.63 V and 100 C with OCV, and hold also at FF.
+They are listed below.
+
+=============================================  ==============================
+Target                                         Limit
+=============================================  ==============================
+Setup and hold                                 closed in all four modes at
+                                               every level
+Core insertion delay                           at most 600 ps
+Core clock skew                                at most 100 ps
+SLVT cells                                     at most 28% of cells
+Hold buffers                                   at most 10% of cell area
+Scan chains                                    24, at most 1,200 flops,
+                                               within 5% at each level
+BIST                                           passes on the final netlist,
+                                               flags a stuck bit in each
+                                               macro shape
+Static IR drop at 1.25 x full-rate power       at most 3% per rail
+Sustained throughput                           at least 95% of 4 MACs a lane
+                                               a cycle
+=============================================  ==============================
