@@ -31,7 +31,53 @@
     "sync": true
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "gemv_tile_tb",
+    "files": [
+      "rtl/tile/handshake_sender.sv",
+      "rtl/tile/handshake_receiver.sv",
+      "rtl/tile/ahb_registers.sv",
+      "rtl/tile/jtag_tap.sv",
+      "rtl/tile/command_control.sv",
+      "rtl/tile/vector_loader.sv",
+      "rtl/tile/vector_broadcast.sv",
+      "rtl/tile/row_sequencer.sv",
+      "rtl/tile/result_collector.sv",
+      "rtl/tile/result_streamer.sv",
+      "rtl/tile/bist_controller.sv",
+      "rtl/tile/gemv_tile.sv",
+      "tb/gemv_data_package.sv",
+      "tb/sram_fault_package.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/fakeram7_256x256.sv",
+      "tb/dram_bank_model.sv",
+      "tb/activation_source.sv",
+      "tb/result_sink.sv",
+      "tb/ahb_master.sv",
+      "tb/jtag_driver.sv",
+      "tb/gemv_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload",
+      "+test=refresh",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=tap_reset",
+      "+test=bist_tap",
+      "+test=bist_stuck64",
+      "+test=bist_stuck256",
+      "+test=specials",
+      "+test=errors"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/gemv_model.py",
   "macros": [

@@ -40,7 +40,38 @@
     {"port": "fabric_rst_n", "active": "low", "sync": true},
     {"port": "trst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "gemv_tile_tb",
+    "files": [
+      "tb/gemv_data_package.sv",
+      "tb/sram_fault_package.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/fakeram7_256x256.sv",
+      "tb/dram_bank_model.sv",
+      "tb/activation_source.sv",
+      "tb/result_sink.sv",
+      "tb/ahb_master.sv",
+      "tb/jtag_driver.sv",
+      "tb/gemv_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=refresh",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=tap_reset",
+      "+test=bist_tap",
+      "+test=bist_stuck64",
+      "+test=bist_stuck256",
+      "+test=specials",
+      "+test=errors"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/gemv_model.py",
   "macros": ["fakeram_256x64", "fakeram7_256x256"],

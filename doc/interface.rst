@@ -323,12 +323,17 @@ The behaviour of a reset of each domain alone is given below.
 ==================  ============================================================
 Reset               Effect
 ==================  ============================================================
-``core_rst_n``      Passes through a two-flop synchronizer. Resets the
+``core_rst_n``      Passes through a two-flop synchronizer and one more
+                    register. Resets the
                     sequencer, the partitions, the loader, the ring (unsent
                     results are lost), the configuration copy, the error bits
                     and BIST. ``cmd_valid``, ``result_valid`` and
-                    ``act_ready`` are low from the first edge of reset until
-                    two edges after it ends. Bank beats still in flight are
+                    ``act_ready`` fall at the third edge of reset and can rise
+                    at the third edge after it ends, one edge before the
+                    logic behind them leaves reset. A transfer in the first
+                    three cycles of reset can still be accepted, and is lost
+                    with the rest of the core state. Bank beats still in
+                    flight are
                     dropped with ``ERROR.unexpected_beat``. A command
                     whose request is high when the core leaves reset is
                     acknowledged without being performed, and sets

@@ -1,0 +1,87 @@
+# ============================================================================
+# power_grid.tcl
+# Supply connections and straps of one level
+# ============================================================================
+
+source $::env(SETTINGS)
+set design $::env(DESIGN)
+set_thread_count $::env(THREADS)
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Partition: rails, M5 and M6 straps, M6 as the block's supply pins
+# ============================================================================
+
+if {$design eq "gemv_partition"} {
+
+    define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+
+    # SRAM supply pins on M4, reached by the core's M5 straps
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid sram -layers {M4 M5}
+
+# ============================================================================
+# Tile: rails and straps to M7, an M8 and M9 mesh under the bumps
+# ============================================================================
+
+} else {
+
+    set die      [$block getDieArea]
+    set dbu      [$block getDbUnitsPerMicron]
+    set die_w    [expr {[$die xMax] / double($dbu)}]
+    set die_h    [expr {[$die yMax] / double($dbu)}]
+
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_offset - 1.6}] -pitch $bump_pitch \
+        -offset [expr {$bump_offset - 0.8}]
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_offset - 1.6}] -pitch $bump_pitch \
+        -offset [expr {$bump_offset - 0.8}]
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+
+    # V6 and V8 arrays at the default pitch break the cut spacing rules
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+    # SRAM supply pins on M4, reached by the core's M5 straps
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid sram -layers {M4 M5}
+
+    # partition supply pins on M6, reached by the M7 straps
+    define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
+        -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+    add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT)

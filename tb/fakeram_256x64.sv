@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeram_256x64.sv
+// Simulation model of the 256 x 64 kit SRAM
+// ============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [0:255];
+  logic [63:0] word;
+
+  // Writes replace the word, and a read returns the word before the write.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      word = memory[addr_in];
+      if (sram_fault_package::fault_shape == sram_fault_package::SHAPE_256X64 &&
+          addr_in == sram_fault_package::fault_address)
+        word[sram_fault_package::fault_bit] = sram_fault_package::fault_value;
+      rd_out <= word;
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1080 @@
+// ============================================================================
+// gemv_tile_tb.sv
+// Self-checking top-level testbench of the GEMV tile
+// ============================================================================
+
+module gemv_tile_tb;
+
+  // ==========================================================================
+  // Registers and bits
+  // ==========================================================================
+
+  localparam logic [11:0] ID_ADDRESS        = 12'h000;
+  localparam logic [11:0] COMMAND_ADDRESS   = 12'h004;
+  localparam logic [11:0] ROUNDS_ADDRESS    = 12'h008;
+  localparam logic [11:0] LATENCY_ADDRESS   = 12'h00C;
+  localparam logic [11:0] STATUS_ADDRESS    = 12'h010;
+  localparam logic [11:0] ERROR_ADDRESS     = 12'h014;
+  localparam logic [11:0] BIST_FAIL_ADDRESS = 12'h018;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4745_4D56;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1047_E0F1;
+
+  localparam logic [2:0] START_GEMV   = 3'b001;
+  localparam logic [2:0] START_BIST   = 3'b010;
+  localparam logic [2:0] CLEAR_ERRORS = 3'b100;
+
+  localparam logic [6:0] BUSY            = 7'h01;
+  localparam logic [6:0] RESULTS_PENDING = 7'h02;
+  localparam logic [6:0] VECTOR_READY    = 7'h04;
+  localparam logic [6:0] BIST_BUSY       = 7'h08;
+  localparam logic [6:0] BIST_DONE       = 7'h10;
+  localparam logic [6:0] BIST_FAILED     = 7'h20;
+  localparam logic [6:0] COMMAND_PENDING = 7'h40;
+
+  localparam logic [7:0] START_REFUSED   = 8'h01;
+  localparam logic [7:0] BIST_REFUSED    = 8'h02;
+  localparam logic [7:0] UNEXPECTED_BEAT = 8'h04;
+  localparam logic [7:0] MISSING_VALID   = 8'h08;
+  localparam logic [7:0] ACT_DROPPED     = 8'h10;
+  localparam logic [7:0] ACT_FRAMING     = 8'h20;
+  localparam logic [7:0] PSUM_LATE       = 8'h40;
+  localparam logic [7:0] COMMAND_ABORTED = 8'h80;
+
+  localparam logic [3:0] IDCODE       = 4'b0001;
+  localparam logic [3:0] BIST_CONTROL = 4'b1000;
+  localparam logic [3:0] BIST_STATUS  = 4'b1001;
+  localparam logic [3:0] BYPASS       = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE   = 4'b0101;
+
+  // ==========================================================================
+  // Clocks and signals
+  // ==========================================================================
+
+  realtime core_period   = 1.176;
+  realtime fabric_period = 2.5;
+
+  logic          core_clk    = 1'b0;
+  logic          fabric_clk  = 1'b0;
+  logic          core_rst_n  = 1'b0;
+  logic          checking    = 1'b0;
+  longint        cycle       = 0;
+
+  logic          fabric_rst_n;
+  logic          tck;
+  logic          trst_n;
+  logic [1023:0] bank_data;
+  logic [15:0]   bank_valid;
+  logic [255:0]  act_data;
+  logic          act_first;
+  logic          act_last;
+  logic          act_valid;
+  logic          act_ready;
+  logic [127:0]  result_data;
+  logic          result_last;
+  logic          result_valid;
+  logic          result_ready;
+  logic          cmd_valid;
+  logic          cmd_ready;
+  logic [8:0]    cmd_round;
+  logic          cmd_row_b;
+  logic [7:0]    cmd_beat;
+  logic          hsel;
+  logic [11:0]   haddr;
+  logic [1:0]    htrans;
+  logic          hwrite;
+  logic [2:0]    hsize;
+  logic [2:0]    hburst;
+  logic [3:0]    hprot;
+  logic [31:0]   hwdata;
+  logic          hready;
+  logic          hreadyout;
+  logic [31:0]   hrdata;
+  logic          hresp;
+  logic          tms;
+  logic          tdi;
+  logic          tdo;
+  logic [23:0]   scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial
+    forever begin
+      #(fabric_period / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+
+  gemv_tile dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .tck          (tck),
+    .trst_n       (trst_n),
+    .bank_data    (bank_data),
+    .bank_valid   (bank_valid),
+    .act_data     (act_data),
+    .act_first    (act_first),
+    .act_last     (act_last),
+    .act_valid    (act_valid),
+    .act_ready    (act_ready),
+    .result_data  (result_data),
+    .result_last  (result_last),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_round    (cmd_round),
+    .cmd_row_b    (cmd_row_b),
+    .cmd_beat     (cmd_beat),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hrdata       (hrdata),
+    .hresp        (hresp),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .scan_in      (24'd0),
+    .scan_out     (scan_out),
+    .scan_enable  (1'b0),
+    .test_mode    (1'b0)
+  );
+
+  dram_bank_model u_dram (
+    .clock      (core_clk),
+    .core_rst_n (core_rst_n),
+    .checking   (checking),
+    .cycle      (cycle),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .cmd_round  (cmd_round),
+    .cmd_row_b  (cmd_row_b),
+    .cmd_beat   (cmd_beat),
+    .bank_data  (bank_data),
+    .bank_valid (bank_valid)
+  );
+
+  activation_source u_source (
+    .clock     (core_clk),
+    .checking  (checking),
+    .cycle     (cycle),
+    .act_ready (act_ready),
+    .act_data  (act_data),
+    .act_first (act_first),
+    .act_last  (act_last),
+    .act_valid (act_valid)
+  );
+
+  result_sink u_sink (
+    .clock        (core_clk),
+    .core_rst_n   (core_rst_n),
+    .checking     (checking),
+    .cycle        (cycle),
+    .result_data  (result_data),
+    .result_last  (result_last),
+    .result_valid (result_valid),
+    .result_ready (result_ready)
+  );
+
+  ahb_master u_ahb (
+    .clock        (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hrdata       (hrdata),
+    .hresp        (hresp)
+  );
+
+  jtag_driver u_jtag (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  // ==========================================================================
+  // Checks common to every run
+  // ==========================================================================
+
+  int     error_count      = 0;
+  string  test_name        = "workload";
+  int     reset_edges      = 0;
+  int     release_edges    = 1000;
+  bit     ready_at_release = 1'b0;
+  bit     bist_window      = 1'b0;
+  longint command_done     = 0;
+
+  task automatic report(string message);
+    error_count++;
+    if (error_count <= 10)
+      $display("ERROR %0t %s: %s", $time, test_name, message);
+  endtask
+
+  // Core reset window, counted in posedges
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_edges   <= reset_edges + 1;
+      release_edges <= 0;
+    end else begin
+      reset_edges <= 0;
+      if (release_edges < 1000)
+        release_edges <= release_edges + 1;
+    end
+  end
+
+  // Outputs are low from the third edge of reset through the second edge after it
+  always @(negedge core_clk) begin
+    if (checking && ((reset_edges >= 3) || (release_edges >= 1 && release_edges <= 2))) begin
+      if (cmd_valid !== 1'b0)
+        report("cmd_valid high in core reset");
+      if (result_valid !== 1'b0)
+        report("result_valid high in core reset");
+      if (act_ready !== 1'b0)
+        report("act_ready high in core reset");
+    end
+    if (checking && ready_at_release && release_edges == 3 && act_ready !== 1'b1)
+      report("act_ready low in the first cycle after core reset");
+    if (ready_at_release && release_edges < 8)
+      $display("DEBUG release_edges %0d reset_edges %0d act_ready %b act_valid %b", release_edges, reset_edges, act_ready, act_valid);
+    if (checking && bist_window && act_ready !== 1'b0)
+      report("act_ready high while BIST runs");
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(negedge core_clk);
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(low_cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    u_ahb.read(address, data);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    u_ahb.read(address, data);
+    if (data !== expected)
+      report($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic command(logic [2:0] bits);
+    u_ahb.write(COMMAND_ADDRESS, 32'(bits));
+  endtask
+
+  task automatic read_status(output logic [6:0] status);
+    logic [31:0] data;
+    u_ahb.read(STATUS_ADDRESS, data);
+    status = data[6:0];
+  endtask
+
+  // Polls STATUS until the masked bits match
+  task automatic wait_status(logic [6:0] mask, logic [6:0] value, int limit, string what);
+    logic [6:0] status;
+    longint     start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if ((status & mask) == value)
+        return;
+      if (cycle - start > limit) begin
+        report($sformatf("timed out waiting for %s, STATUS %h", what, status));
+        return;
+      end
+    end
+  endtask
+
+  // Errors settle through the synchronizers before they are compared.
+  task automatic expect_errors(logic [7:0] expected, string where);
+    logic [31:0] data;
+    core_cycles(16);
+    u_ahb.read(ERROR_ADDRESS, data);
+    if (data !== 32'(expected))
+      report($sformatf("ERROR reads %h %s, expected %h", data, where, expected));
+  endtask
+
+  task automatic clear_errors();
+    logic [31:0] data;
+    command(CLEAR_ERRORS);
+    core_cycles(16);
+    u_ahb.read(ERROR_ADDRESS, data);
+    if (data !== 32'd0)
+      report($sformatf("ERROR reads %h after CLEAR_ERRORS", data));
+  endtask
+
+  task automatic expect_status(logic [6:0] mask, logic [6:0] value, string where);
+    logic [6:0] status;
+    core_cycles(16);
+    read_status(status);
+    if ((status & mask) != value)
+      report($sformatf("STATUS reads %h %s, expected %h under mask %h", status, where, value, mask));
+  endtask
+
+  function automatic string case_file(int seed_vector, int seed_weight, int rounds, bit specials);
+    string kind;
+    kind = specials ? "specials" : "normal";
+    return $sformatf("tests/cases/%s_v%0d_w%0d_r%0d.hex", kind, seed_vector, seed_weight, rounds);
+  endfunction
+
+  task automatic send_vector(int seed, bit specials = 1'b0);
+    u_source.send(seed, specials);
+  endtask
+
+  task automatic wait_source(int limit = 4000);
+    longint start;
+    start = cycle;
+    while (!u_source.idle()) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        report("timed out waiting for the activation source");
+        return;
+      end
+    end
+  endtask
+
+  task automatic load_vector(int seed, bit specials = 1'b0);
+    send_vector(seed, specials);
+    wait_source();
+    wait_status(VECTOR_READY, VECTOR_READY, 2000, "vector_ready");
+  endtask
+
+  // Programs and starts one GEMV. The bank model takes the new weights only
+  // once the previous GEMV has issued all of its commands.
+  task automatic start_gemv(int seed_vector, int seed_weight, int rounds, int latency,
+                            bit specials = 1'b0, logic [2:0] bits = START_GEMV,
+                            bit checked = 1'b1);
+    longint start;
+    start = cycle;
+    while (u_dram.active) begin
+      @(negedge core_clk);
+      if (cycle - start > 20000) begin
+        report("timed out waiting for the previous GEMV's commands");
+        break;
+      end
+    end
+    u_ahb.write(ROUNDS_ADDRESS, 32'(rounds));
+    u_ahb.write(LATENCY_ADDRESS, 32'(latency));
+    u_dram.configure(seed_weight, specials, rounds, latency);
+    if (checked)
+      u_sink.expect_file(case_file(seed_vector, seed_weight, rounds, specials), 2 * rounds);
+    command(bits);
+    wait_status(BUSY | COMMAND_PENDING, BUSY, 1000, "GEMV start");
+  endtask
+
+  task automatic wait_results(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (u_sink.pending() > 0) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        report($sformatf("timed out with %0d result beats outstanding", u_sink.pending()));
+        u_sink.flush();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_commands(int count, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (u_dram.accepted < count) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        report($sformatf("timed out waiting for command %0d", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    logic [3:0] captured;
+    u_jtag.scan_ir(code, captured);
+    if (captured !== IR_CAPTURE)
+      report($sformatf("Capture-IR gave %b", captured));
+  endtask
+
+  task automatic tap_dr(logic [63:0] data_in, int length, output logic [63:0] data_out);
+    u_jtag.scan_dr(data_in, length, data_out);
+  endtask
+
+  task automatic expect_idcode(string where);
+    logic [63:0] out;
+    tap_dr(64'd0, 32, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      report($sformatf("IDCODE reads %h %s", out[31:0], where));
+  endtask
+
+  task automatic tap_start_bist();
+    logic [63:0] out;
+    tap_ir(BIST_CONTROL);
+    tap_dr(64'd1, 1, out);
+  endtask
+
+  task automatic tap_bist_status(output logic [31:0] status);
+    logic [63:0] out;
+    tap_ir(BIST_STATUS);
+    tap_dr(64'd0, 32, out);
+    status = out[31:0];
+  endtask
+
+  // BIST through AHB-Lite, with act_ready watched while it runs
+  task automatic run_bist_ahb(logic [18:0] expected_fail);
+    logic [31:0] data;
+    command(START_BIST);
+    wait_status(BIST_BUSY, BIST_BUSY, 200, "bist_busy");
+    bist_window = 1'b1;
+    core_cycles(400);
+    command(START_BIST);
+    command(START_GEMV);
+    core_cycles(600);
+    bist_window = 1'b0;
+    wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 6000, "bist_done");
+    expect_register(BIST_FAIL_ADDRESS, 32'(expected_fail), "BIST_FAIL");
+    read_status(data[6:0]);
+    if (data[5] !== (expected_fail != 0))
+      report($sformatf("STATUS.bist_fail is %b", data[5]));
+    if (data[2] !== 1'b0)
+      report("vector_ready set after BIST");
+  endtask
+
+  // Reset values of the registers
+  task automatic expect_reset_values(string where);
+    expect_register(ID_ADDRESS, ID_VALUE, {"ID ", where});
+    expect_register(ROUNDS_ADDRESS, 32'h001, {"ROUNDS ", where});
+    expect_register(LATENCY_ADDRESS, 32'h010, {"LATENCY ", where});
+    expect_register(BIST_FAIL_ADDRESS, 32'h0, {"BIST_FAIL ", where});
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained GEMV at full rate. The figure counts the cycles from the edge
+  // that accepts the first command to the edge that sends the last result
+  // beat, both included: the last result written is taken as sent.
+  task automatic run_workload();
+    longint cycles;
+    real    rate;
+
+    // The second vector follows the first with no gap and must wait for the
+    // copy of the first.
+    send_vector(1);
+    send_vector(2);
+    while (u_source.accepted < 256)
+      @(negedge core_clk);
+    wait_status(VECTOR_READY, VECTOR_READY, 500, "first vector");
+    start_gemv(1, 1, 6, 16);
+    wait_results();
+    if (u_source.job_first_cycle < u_dram.first_cycle - 16)
+      report($sformatf("second vector taken at cycle %0d, during the copy that ends near %0d",
+                       u_source.job_first_cycle, u_dram.first_cycle));
+    cycles = u_sink.last_cycle - u_dram.first_cycle + 1;
+    rate   = (6.0 * 8.0 * 4096.0) / real'(cycles);
+    $display("FIGURE macs_per_cycle %0.2f", rate);
+    $display("FIGURE lanes 16");
+    $display("workload: %0d cycles from the first command to the last result", cycles);
+    if (rate < 0.95 * 64.0)
+      report($sformatf("%0.2f MAC a cycle is below 95%% of 64", rate));
+
+    wait_source();
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 2000, "second vector");
+    start_gemv(2, 2, 1, 16);
+    wait_results();
+    expect_errors(8'h00, "after the workload");
+  endtask
+
+  // Refresh windows, page changes and random stalls on every port
+  task automatic run_refresh();
+    u_dram.stall_mode   = 1;
+    u_source.gap_mode   = 1;
+    u_sink.ready_mode   = u_sink.READY_RANDOM;
+    load_vector(3);
+    start_gemv(3, 3, 3, 9);
+    send_vector(4);
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 8000, "GEMV end and second vector");
+    start_gemv(4, 4, 2, 40);
+    wait_results();
+    expect_errors(8'h00, "after the refresh stalls");
+  endtask
+
+  // Two GEMVs held in the ring, and a third start refused
+  task automatic run_backpressure();
+    int beats;
+
+    u_sink.ready_mode = u_sink.READY_LOW;
+    load_vector(5);
+    start_gemv(5, 5, 2, 16);
+    send_vector(6);
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 6000, "first GEMV end");
+    start_gemv(6, 6, 2, 16);
+    send_vector(7);
+    wait_status(BUSY | VECTOR_READY | RESULTS_PENDING, VECTOR_READY | RESULTS_PENDING, 6000,
+                "second GEMV end");
+    core_cycles(200);
+    if (u_sink.received != 0)
+      report("result beats taken with result_ready low");
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after a third start");
+    expect_status(BUSY | VECTOR_READY | RESULTS_PENDING, VECTOR_READY | RESULTS_PENDING,
+                  "after the refused start");
+    if (u_dram.accepted_total != 2 * 2 * 512)
+      report($sformatf("%0d commands for two GEMVs of two rounds", u_dram.accepted_total));
+    clear_errors();
+
+    // No beat is taken while a vector waits, and the held GEMVs keep their
+    // own ROUNDS and LATENCY.
+    beats = u_source.accepted;
+    send_vector(7);
+    u_ahb.write(ROUNDS_ADDRESS, 32'd5);
+    u_ahb.write(LATENCY_ADDRESS, 32'd50);
+    core_cycles(100);
+    if (u_source.accepted != beats)
+      report("activation beat taken while the vector-ready flag is set");
+
+    u_sink.ready_mode = u_sink.READY_RANDOM;
+    wait_results();
+    wait_status(RESULTS_PENDING, 7'h00, 500, "results sent");
+    start_gemv(7, 7, 1, 16);
+    wait_results();
+    wait_source();
+    wait_status(VECTOR_READY, VECTOR_READY, 1000, "vector after the last GEMV");
+    expect_errors(8'h00, "after the backpressure");
+  endtask
+
+  // Core resets in mid-GEMV, in mid-vector and just before a vector
+  task automatic run_core_reset();
+    logic [6:0] status;
+    longint     released;
+
+    // Mid-GEMV, with beats in flight and the first round's results unsent
+    u_sink.ready_mode = u_sink.READY_LOW;
+    load_vector(8);
+    start_gemv(8, 8, 2, 16, 1'b0, START_GEMV, 1'b0);
+    wait_commands(700);
+    read_status(status);
+    if (status[1:0] !== 2'b11)
+      report($sformatf("STATUS reads %h in the second round", status));
+    core_reset(3);
+    u_dram.abort();
+    u_sink.ready_mode = u_sink.READY_ALWAYS;
+    core_cycles(40);
+    if (u_dram.beats_pending())
+      report("bank beats still in flight 40 cycles after the reset");
+    expect_errors(UNEXPECTED_BEAT, "after a reset in mid-GEMV");
+    expect_status(7'h7F, 7'h00, "after a reset in mid-GEMV");
+    clear_errors();
+
+    // Mid-vector, with a command written while the core is in reset
+    send_vector(9);
+    while (u_source.job_accepted < 100)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    command(START_GEMV);
+    read_status(status);
+    if (!status[6])
+      report("command_pending clear while the core is in reset");
+
+    // A second command is held until the core takes the first.
+    command_done = 0;
+    fork
+      begin
+        command(START_GEMV);
+        command_done = cycle;
+      end
+    join_none
+    core_cycles(40);
+    if (command_done != 0)
+      report("second command write completed while the core is in reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released   = cycle;
+    while (command_done == 0 && cycle - released < 200)
+      @(negedge core_clk);
+    if (command_done == 0)
+      report("second command write never completed");
+    wait_source();
+    expect_status(7'h7F, 7'h00, "after a reset in mid-vector");
+    expect_errors(ACT_DROPPED | START_REFUSED, "after a reset in mid-vector");
+    clear_errors();
+
+    // A vector waiting at the end of reset is taken whole from its first beat.
+    // It is presented after the third edge of reset, because act_ready falls
+    // only there, one edge ahead of the loader's own reset.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(3);
+    send_vector(10);
+    core_cycles(5);
+    ready_at_release = 1'b1;
+    core_rst_n       = 1'b1;
+    wait_source();
+    ready_at_release = 1'b0;
+    wait_status(VECTOR_READY, VECTOR_READY, 500, "vector after reset");
+    expect_errors(8'h00, "after a vector that starts with the reset");
+    start_gemv(10, 10, 1, 16);
+    wait_results();
+    expect_errors(8'h00, "after the core resets");
+  endtask
+
+  // Fabric reset in mid-GEMV, with accesses in the first cycle after it
+  task automatic run_fabric_reset();
+    int          count;
+    logic [31:0] data;
+
+    load_vector(11);
+    start_gemv(11, 11, 3, 23);
+    send_vector(12);
+    u_ahb.write(ROUNDS_ADDRESS, 32'd7);
+    wait_commands(200);
+
+    u_ahb.reset_cycles = 6;
+    void'(u_ahb.queue_transfer(1'b1, LATENCY_ADDRESS, 32'd37));
+    count = u_ahb.queue_transfer(1'b0, LATENCY_ADDRESS, 32'd0);
+    u_ahb.wait_for(count);
+    if (u_ahb.read_data[count - 1] !== 32'd37)
+      report($sformatf("LATENCY reads %h after a write in the first cycle", u_ahb.read_data[count - 1]));
+    if (u_ahb.first_address != 1)
+      report($sformatf("first address phase %0d cycles after fabric reset", u_ahb.first_address));
+    expect_register(ROUNDS_ADDRESS, 32'h001, "ROUNDS after fabric reset");
+    if (u_dram.accepted >= 3 * 512)
+      report("GEMV finished before the fabric reset was checked");
+
+    wait_results();
+    wait_source();
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 2000, "second vector");
+    expect_errors(8'h00, "after the fabric reset");
+    if (u_dram.accepted_total != 3 * 512)
+      report($sformatf("%0d commands for a GEMV of three rounds", u_dram.accepted_total));
+
+    u_ahb.reset_cycles = 3;
+    count = u_ahb.queue_transfer(1'b0, ID_ADDRESS, 32'd0);
+    u_ahb.wait_for(count);
+    if (u_ahb.read_data[count - 1] !== ID_VALUE)
+      report($sformatf("ID reads %h in the first cycle after fabric reset", u_ahb.read_data[count - 1]));
+    if (u_ahb.first_address != 1)
+      report($sformatf("first address phase %0d cycles after fabric reset", u_ahb.first_address));
+    expect_register(LATENCY_ADDRESS, 32'h010, "LATENCY after fabric reset");
+    start_gemv(12, 12, 2, 37);
+    wait_results();
+    expect_errors(8'h00, "after the fabric resets");
+
+    // Fabric reset at each point of a command's handshake. With no vector the
+    // start is refused if it was taken, or lost if it was not, and nothing
+    // else may follow.
+    for (int delay = 0; delay < 8; delay++) begin
+      command(START_GEMV);
+      repeat (delay)
+        @(negedge fabric_clk);
+      u_ahb.reset_pulse(2);
+      core_cycles(16);
+      read_register(ERROR_ADDRESS, data);
+      if (data !== 32'd0 && data !== 32'(START_REFUSED))
+        report($sformatf("ERROR reads %h after a fabric reset %0d cycles into a command", data, delay));
+      clear_errors();
+    end
+    expect_status(7'h7F, 7'h00, "after fabric resets during commands");
+  endtask
+
+  // TAP reset in mid-traffic, and a BIST request stranded by a stopped tck
+  task automatic run_tap_reset();
+    logic [63:0] out;
+    logic [31:0] status;
+
+    // trst_n with a BIST request shifted in but not updated
+    load_vector(13);
+    start_gemv(13, 13, 2, 16);
+    tap_ir(BIST_CONTROL);
+    u_jtag.enter_shift(1'b0);
+    u_jtag.shift(64'd1, 1, 1'b0, out);
+    u_jtag.reset_trst();
+    expect_idcode("in the first cycle after trst_n");
+    wait_results();
+    expect_errors(8'h00, "after trst_n");
+    expect_status(BIST_BUSY | BIST_DONE, 7'h00, "after trst_n");
+
+    // tck stops with the request high, then the core alone is reset
+    tap_start_bist();
+    wait_status(BIST_BUSY, BIST_BUSY, 400, "BIST from the TAP");
+    core_reset(4);
+    repeat (4) begin
+      core_cycles(120);
+      expect_status(BIST_BUSY, 7'h00, "after a core reset with tck stopped");
+    end
+    expect_errors(COMMAND_ABORTED, "after a core reset with tck stopped");
+    repeat (8)
+      u_jtag.go_idle();
+    repeat (3) begin
+      core_cycles(150);
+      expect_status(BIST_BUSY, 7'h00, "after tck restarts");
+    end
+    tap_bist_status(status);
+    if (status[21:0] !== 22'd0)
+      report($sformatf("BIST_STATUS reads %h after the aborted request", status));
+    expect_errors(COMMAND_ABORTED, "after tck restarts");
+  endtask
+
+  // TAP instructions and a passing BIST through the TAP
+  task automatic run_bist_tap();
+    logic [63:0] out;
+    logic [31:0] status;
+    bit          busy_seen;
+
+    // IDCODE, BYPASS and Test-Logic-Reset
+    expect_idcode("after trst_n");
+    tap_ir(BYPASS);
+    tap_dr(64'h00B3, 9, out);
+    if (out[8:0] !== 9'h166)
+      report($sformatf("BYPASS shifted %h", out[8:0]));
+    tap_ir(4'b0000);
+    tap_dr(64'h0155, 10, out);
+    if (out[9:0] !== 10'h2AA)
+      report($sformatf("code 0000 shifted %h", out[9:0]));
+    u_jtag.reset_tms();
+    expect_idcode("after five cycles of tms high");
+
+    // Pauses in both scans, and an instruction update with no shift, which
+    // loads the captured 0101, a BYPASS code
+    u_jtag.go_idle();
+    u_jtag.scan_paused(1'b1, 64'(IDCODE), 4, 2, out);
+    if (out[3:0] !== IR_CAPTURE)
+      report($sformatf("paused Capture-IR gave %b", out[3:0]));
+    u_jtag.scan_paused(1'b0, 64'd0, 32, 11, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      report($sformatf("paused IDCODE scan reads %h", out[31:0]));
+    u_jtag.capture_update(1'b0);
+    u_jtag.capture_update(1'b1);
+    tap_dr(64'h00B3, 9, out);
+    if (out[8:0] !== 9'h166)
+      report($sformatf("instruction 0101 shifted %h", out[8:0]));
+    tap_ir(IDCODE);
+    expect_idcode("after the IDCODE instruction");
+    tap_bist_status(status);
+    if (status !== 32'd0)
+      report($sformatf("BIST_STATUS reads %h before BIST", status));
+
+    // Refused with a vector waiting
+    load_vector(14);
+    tap_start_bist();
+    core_cycles(100);
+    tap_bist_status(status);
+    if (status !== 32'h0020_0000)
+      report($sformatf("BIST_STATUS reads %h after a refused start", status));
+    expect_errors(BIST_REFUSED, "after a refused BIST");
+    start_gemv(14, 14, 1, 16);
+    wait_results();
+    wait_status(BUSY | RESULTS_PENDING, 7'h00, 500, "idle");
+    clear_errors();
+
+    // A zero in BIST_CONTROL sends nothing
+    tap_ir(BIST_CONTROL);
+    tap_dr(64'd0, 1, out);
+    expect_status(BIST_BUSY | BIST_DONE, 7'h00, "after BIST_CONTROL with 0");
+
+    // Passing run
+    tap_start_bist();
+    tap_ir(BIST_STATUS);
+    busy_seen = 1'b0;
+    repeat (80) begin
+      tap_dr(64'd0, 32, out);
+      status = out[31:0];
+      if (status[19])
+        busy_seen = 1'b1;
+      if (status[20])
+        break;
+    end
+    if (!busy_seen)
+      report("BIST_STATUS never showed bist_busy");
+    if (status !== 32'h0010_0000)
+      report($sformatf("BIST_STATUS reads %h after BIST", status));
+    expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL after a passing BIST");
+    expect_status(7'h3F, BIST_DONE, "after a passing BIST");
+    expect_errors(8'h00, "after BIST");
+  endtask
+
+  // Stuck bit in every 256x64 SRAM
+  task automatic run_bist_stuck64();
+    u_source.send(15, 1'b0, 0, 99);
+    wait_source();
+    command(START_BIST);
+    expect_status(BIST_BUSY | BIST_DONE | VECTOR_READY, 7'h00, "after BIST with a partial vector");
+    expect_errors(BIST_REFUSED, "after BIST with a partial vector");
+    u_source.send(15, 1'b0, 100, 255);
+    wait_source();
+    wait_status(VECTOR_READY, VECTOR_READY, 500, "rest of the vector");
+    command(START_BIST);
+    expect_errors(BIST_REFUSED, "after BIST with a vector waiting");
+    start_gemv(15, 15, 1, 16);
+    wait_results();
+    wait_status(BUSY | RESULTS_PENDING, 7'h00, 500, "idle");
+    clear_errors();
+
+    sram_fault_package::fault_shape   = sram_fault_package::SHAPE_256X64;
+    sram_fault_package::fault_address = 8'hA5;
+    sram_fault_package::fault_bit     = 21;
+    sram_fault_package::fault_value   = 1'b1;
+    run_bist_ahb(19'h0_FFFF);
+    sram_fault_package::fault_shape = sram_fault_package::SHAPE_NONE;
+    expect_errors(START_REFUSED | BIST_REFUSED, "after BIST");
+    clear_errors();
+
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after a start with no vector after BIST");
+    clear_errors();
+    load_vector(16);
+    start_gemv(16, 16, 1, 16);
+    wait_results();
+    expect_errors(8'h00, "after the GEMV that follows BIST");
+  endtask
+
+  // Stuck bit in every 256x256 SRAM
+  task automatic run_bist_stuck256();
+    logic [31:0] status;
+
+    load_vector(17);
+    command(START_BIST);
+    expect_errors(BIST_REFUSED, "after BIST with a vector waiting");
+    start_gemv(17, 17, 1, 16);
+    wait_results();
+    wait_status(BUSY | RESULTS_PENDING, 7'h00, 500, "idle");
+    clear_errors();
+
+    sram_fault_package::fault_shape   = sram_fault_package::SHAPE_256X256;
+    sram_fault_package::fault_address = 8'h3C;
+    sram_fault_package::fault_bit     = 200;
+    sram_fault_package::fault_value   = 1'b0;
+    run_bist_ahb(19'h7_0000);
+    sram_fault_package::fault_shape = sram_fault_package::SHAPE_NONE;
+    expect_errors(START_REFUSED | BIST_REFUSED, "after BIST");
+    tap_bist_status(status);
+    if (status !== 32'h0037_0000)
+      report($sformatf("BIST_STATUS reads %h after BIST", status));
+    clear_errors();
+
+    load_vector(18);
+    start_gemv(18, 18, 1, 16);
+    wait_results();
+    expect_errors(8'h00, "after the GEMV that follows BIST");
+  endtask
+
+  // NaN, infinities, flushed inputs and sums, cancellation and overflow
+  task automatic run_specials();
+    load_vector(24, 1'b1);
+    start_gemv(24, 24, 4, 16, 1'b1);
+    send_vector(52, 1'b1);
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 5000, "second vector");
+    start_gemv(52, 52, 4, 4, 1'b1);
+    send_vector(20, 1'b1);
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 5000, "vector with infinities");
+    start_gemv(20, 20, 1, 16, 1'b1);
+    send_vector(26, 1'b1);
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 3000, "vector with NaNs");
+    start_gemv(26, 26, 1, 63, 1'b1);
+    wait_results();
+    expect_errors(8'h00, "after the specials");
+  endtask
+
+  // Refused starts, framing errors and bank port errors
+  task automatic run_errors();
+    logic [31:0] data;
+
+    // Starts refused
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after a start without a vector");
+    clear_errors();
+    load_vector(21);
+    u_ahb.write(ROUNDS_ADDRESS, 32'd0);
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after a start with ROUNDS 0");
+    clear_errors();
+    u_ahb.write(ROUNDS_ADDRESS, 32'd513);
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after a start with ROUNDS 513");
+    clear_errors();
+    u_ahb.write(ROUNDS_ADDRESS, 32'd2);
+    u_ahb.write(LATENCY_ADDRESS, 32'd3);
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after a start with LATENCY 3");
+    clear_errors();
+    u_ahb.write(LATENCY_ADDRESS, 32'd0);
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after a start with LATENCY 0");
+    clear_errors();
+    command(3'b000);
+    expect_status(7'h7F, VECTOR_READY, "after refused starts");
+    expect_errors(8'h00, "after an empty command");
+    if (u_dram.accepted_total != 0)
+      report("commands issued by a refused start");
+
+    // Beat with no command
+    u_dram.inject_count = 1;
+    expect_errors(UNEXPECTED_BEAT, "after a bank beat with no command");
+    clear_errors();
+
+    // GEMV with stalls, a missing valid, stray beats and refused starts
+    u_dram.stall_mode      = 1;
+    u_dram.missing_command = 301;
+    u_dram.missing_bank    = 6;
+    start_gemv(21, 21, 2, 63, 1'b0, START_GEMV | START_BIST);
+    command(START_GEMV);
+    wait_commands(400);
+    u_dram.inject_count = 2;
+    wait_results();
+    if (u_dram.beats_injected != 3)
+      report($sformatf("%0d stray bank beats injected", u_dram.beats_injected));
+    expect_errors(START_REFUSED | BIST_REFUSED | UNEXPECTED_BEAT | MISSING_VALID,
+                  "after the GEMV with port errors");
+    u_dram.stall_mode      = 0;
+    u_dram.missing_command = -1;
+
+    // Framing. The beats after a wrong act_last are dropped as framing
+    // errors, not as the drops that follow a core reset.
+    u_source.send(22, 1'b0, 0, 50, 50);
+    u_source.send(22, 1'b0, 51, 120);
+    u_source.send(22, 1'b0, 0, 255, -1);
+    u_source.send(22, 1'b0, 0, 79);
+    u_source.send(23, 1'b0);
+    wait_source();
+    wait_status(VECTOR_READY, VECTOR_READY, 500, "vector after framing errors");
+    expect_errors(START_REFUSED | BIST_REFUSED | UNEXPECTED_BEAT | MISSING_VALID | ACT_FRAMING,
+                  "after the framing errors");
+
+    // Errors cleared and a GEMV started by one write
+    start_gemv(23, 23, 1, 16, 1'b0, CLEAR_ERRORS | START_GEMV);
+    wait_results();
+    expect_errors(8'h00, "after CLEAR_ERRORS with START_GEMV");
+
+    // Register map
+    expect_register(12'h01C, 32'd0, "unmapped 0x01C");
+    expect_register(12'hFFC, 32'd0, "unmapped 0xFFC");
+    u_ahb.write(12'h01C, 32'hFFFF_FFFF);
+    expect_register(12'h01C, 32'd0, "unmapped 0x01C after a write");
+    u_ahb.write(ID_ADDRESS, 32'h0);
+    expect_register(ID_ADDRESS, ID_VALUE, "ID after a write");
+    u_ahb.write(ROUNDS_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(ROUNDS_ADDRESS, 32'h3FF, "ROUNDS after writing ones");
+    u_ahb.write(LATENCY_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(LATENCY_ADDRESS, 32'h03F, "LATENCY after writing ones");
+    u_ahb.write(12'h00A, 32'h0000_0155, 3'd0);
+    expect_register(ROUNDS_ADDRESS, 32'h155, "ROUNDS after a byte write");
+    read_register(BIST_FAIL_ADDRESS, data);
+    if (data !== 32'd0)
+      report($sformatf("BIST_FAIL reads %h", data));
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    $display("run %s, core_clk period %0.3f ns", test_name, core_period);
+  end
+
+  // Watchdog
+  initial begin
+    #80us;
+    report("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    logic [31:0] data;
+    int          total;
+
+    // Every domain starts in reset. The fabric leaves reset after the core,
+    // so the core's side of the handshake first waits for it.
+    u_ahb.reset_cycles = 20;
+    u_jtag.reset_trst();
+    @(negedge core_clk);
+    checking   = 1'b1;
+    core_cycles(2);
+    core_rst_n = 1'b1;
+    wait (fabric_rst_n);
+    core_cycles(8);
+    expect_reset_values("after reset");
+    expect_status(7'h7F, 7'h00, "after reset");
+    expect_errors(8'h00, "after reset");
+
+    case (test_name)
+      "workload":      run_workload();
+      "refresh":       run_refresh();
+      "backpressure":  run_backpressure();
+      "core_reset":    run_core_reset();
+      "fabric_reset":  run_fabric_reset();
+      "tap_reset":     run_tap_reset();
+      "bist_tap":      run_bist_tap();
+      "bist_stuck64":  run_bist_stuck64();
+      "bist_stuck256": run_bist_stuck256();
+      "specials":      run_specials();
+      "errors":        run_errors();
+      default:         report($sformatf("no run named %s", test_name));
+    endcase
+
+    // Closing checks
+    core_cycles(50);
+    if (u_sink.pending() != 0)
+      report($sformatf("%0d result beats never arrived", u_sink.pending()));
+    if (u_dram.active)
+      report("GEMV commands still expected");
+    if (u_dram.beats_pending())
+      report("bank beats still in flight");
+    read_register(ERROR_ADDRESS, data);
+    if (data[6])
+      report("ERROR.psum_late set");
+
+    total = error_count + u_dram.error_count + u_sink.error_count + u_ahb.error_count
+          + u_jtag.error_count;
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d core cycles, %0d result beats, %0d commands, %0d errors",
+             test_name, cycle, u_sink.received, u_dram.accepted_total, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,21 @@
+// ============================================================================
+// sram_fault_package.sv
+// Stuck bit injected into the SRAM simulation models
+// ============================================================================
+
+package sram_fault_package;
+
+  // Shape codes
+  localparam int SHAPE_NONE    = 0;
+  localparam int SHAPE_256X64  = 1;
+  localparam int SHAPE_256X256 = 2;
+
+  // Every instance of the selected shape reads the bit at this address as
+  // value, whatever was written. The testbench sets these, and no other run
+  // leaves the shape off SHAPE_NONE.
+  int         fault_shape   = SHAPE_NONE;
+  logic [7:0] fault_address = 8'd0;
+  int         fault_bit     = 0;
+  logic       fault_value   = 1'b0;
+
+endpackage
