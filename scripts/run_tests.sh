@@ -7,53 +7,73 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status
 
-# one step, judged by its exit code and, for signoff, its verdict line
+# One step, judged by its exit code. A signoff step also needs PASS, OPEN or
+# PARTIAL as its verdict, so a run that stops early never counts as a pass.
 step() {
     local name=$1
     shift
     local log="$out/$name.log"
     local start=$SECONDS
-    echo "---- $name"
     if "$@" >"$log" 2>&1; then
-        echo "pass $name ($((SECONDS - start)) s)"
-        passed=$((passed + 1))
+        echo "pass $((SECONDS - start))" >"$out/$name.status"
     else
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log"
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $((SECONDS - start))" >"$out/$name.status"
     fi
 }
 
-# a signoff run passes only with PARTIAL, OPEN or PASS as its last line
-verdict() {
-    local log=$1
+signoff_step() {
+    local name=$1
     shift
-    signoff run "$@" -j "$jobs" >"$log" 2>&1
+    local log="$out/$name.log"
+    local start=$SECONDS
+    signoff run "$@" >"$log" 2>&1
     local status=$?
-    cat "$log"
-    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' || return 1
-    return $status
+    if [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
+        echo "pass $((SECONDS - start))" >"$out/$name.status"
+    else
+        echo "FAIL $((SECONDS - start))" >"$out/$name.status"
+    fi
 }
 
+# function checks, beside the flow
 step lock signoff lock
 step cases make --no-print-directory check-cases
-step tile_function verdict "$out/tile_function.txt" signoff/gemv_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
-step partition_function verdict "$out/partition_function.txt" signoff/gemv_partition.toml --only lock,design,bench --out build/signoff/ci_partition_function
-step partition_place make --no-print-directory place-partition
-step partition_early verdict "$out/partition_early.txt" signoff/gemv_partition.toml --early build/gemv_partition/place/3_place.odb --out build/signoff/ci_partition_early
-step tile_synth make --no-print-directory synth-tile
-step tile_early verdict "$out/tile_early.txt" signoff/gemv_tile.toml --early build/gemv_tile/synth/gemv_tile.v --out build/signoff/ci_tile_early
+(
+    signoff_step tile_function signoff/gemv_tile.toml --only lock,design,bench,mutants -j 8 \
+        --out build/signoff/ci_tile_function
+    signoff_step partition_function signoff/gemv_partition.toml --only lock,design,bench -j 4 \
+        --out build/signoff/ci_partition_function
+) &
+function_checks=$!
+
+# flow through placement, then early constraint checks on what was placed
+step partition_place make --no-print-directory THREADS=4 place-partition abstract-partition
+signoff_step partition_early signoff/gemv_partition.toml --early build/gemv_partition/placed.odb -j 2 \
+    --out build/signoff/ci_partition_early
+step tile_place make --no-print-directory THREADS=4 place-tile
+signoff_step tile_early signoff/gemv_tile.toml --early build/gemv_tile/placed.odb -j 2 \
+    --out build/signoff/ci_tile_early
 step floorplan make --no-print-directory check-floorplan
 
-echo
-[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+wait $function_checks
+
+# summary
+passed=0
+failed=0
+for status in "$out"/*.status; do
+    name=$(basename "$status" .status)
+    read -r result seconds <"$status"
+    echo "$result $name ($seconds s)"
+    if [ "$result" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -n 30 "$out/$name.log" | sed 's/^/    /'
+    fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

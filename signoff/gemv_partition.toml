@@ -11,7 +11,43 @@ synth = "build/gemv_partition/synth/gemv_partition.v"
 odb   = "build/gemv_partition/final/gemv_partition.odb"
 gds   = "build/gemv_partition/final/gemv_partition.gds"
 
+# port budgets at the partition boundary, as derived in its SDC
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = "bank_*"
+modes    = ["func", "capture", "bist"]
+input_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = ["vector_*", "sequence_*", "psum_*", "bist_*"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+# modes, one SDC whose mode follows SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/gemv_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gemv_partition.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gemv_partition.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/gemv_partition.sdc"]
+
 # memories
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv", "tb/sram_fault_package.sv"]
+model = ["tb/sram_fault_package.sv", "tb/fakeram_256x64.sv"]

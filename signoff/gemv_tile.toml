@@ -12,11 +12,48 @@ synth = "build/gemv_tile/synth/gemv_tile.v"
 odb   = "build/gemv_tile/final/gemv_tile.odb"
 gds   = "build/gemv_tile/final/gemv_tile.gds"
 
+# ports that the specification gives no budget: the AHB-Lite reset, scan,
+# and every port in shift mode
+[[timing.port]]
+name     = "fabric_rst_n"
+modes    = ["func", "capture", "bist"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# modes, one SDC whose mode follows SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/gemv_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gemv_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gemv_tile.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/gemv_tile.sdc"]
+
 # memories
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv", "tb/sram_fault_package.sv"]
+model = ["tb/sram_fault_package.sv", "tb/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x256"
-model = ["tb/fakeram7_256x256.sv", "tb/sram_fault_package.sv"]
+model = ["tb/sram_fault_package.sv", "tb/fakeram7_256x256.sv"]
+
+# hardened partition, placed four times
+[[macro]]
+name = "gemv_partition"
+lef  = "build/gemv_partition/abstract/gemv_partition.lef"
+lib  = { slow = "build/gemv_partition/abstract/gemv_partition_slow.lib", typical = "build/gemv_partition/abstract/gemv_partition_typical.lib", fast = "build/gemv_partition/abstract/gemv_partition_fast.lib" }
