@@ -54,7 +54,10 @@ if {$::sdc_mode in {func capture bist}} {
 # held active in bist mode and idle in func mode, so each mode times only its
 # own SRAM input paths. Its output may be Q or QN depending on the mapped flop.
 set bist_select_register [get_cells -quiet {u_memory_bist/bist_select*}]
-if {$::sdc_mode in {func bist} && [llength $bist_select_register] == 1} {
+if {$::sdc_mode in {func bist}} {
+    if {[llength $bist_select_register] != 1} {
+        error "gemv_partition.sdc: no single BIST select register"
+    }
     set bist_active [expr {$::sdc_mode eq "bist"}]
     foreach pin [get_pins -of_objects $bist_select_register -filter "direction == output"] {
         set inverted [string match *QN [get_full_name $pin]]

@@ -68,7 +68,10 @@ if {$::sdc_mode in {func capture bist}} {
 # each mode times only its own SRAM input paths. The partitions hold their own
 # engines.
 set bist_select_register [get_cells -quiet {u_bist_controller/u_memory_bist/bist_select*}]
-if {$::sdc_mode in {func bist} && [llength $bist_select_register] == 1} {
+if {$::sdc_mode in {func bist}} {
+    if {[llength $bist_select_register] != 1} {
+        error "gemv_tile.sdc: no single BIST select register"
+    }
     set bist_active [expr {$::sdc_mode eq "bist"}]
     foreach pin [get_pins -of_objects $bist_select_register -filter "direction == output"] {
         set inverted [string match *QN [get_full_name $pin]]

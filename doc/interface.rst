@@ -30,7 +30,9 @@ All times in this document are in cycles of the clock named for each port.
 
 The ports of ``gemv_tile`` are listed below by interface. Every input is
 sampled by a register and every output is driven by a register, except the
-clocks, the resets and ``test_mode``.
+clocks, the resets and ``test_mode``. ``cmd_ready`` and ``result_ready`` are
+also the load enables of their stream's output registers, so that a
+transfer can complete every cycle.
 
 =====================  =====  ======  ============  ==============================
 Port                   Dir    Width   Clock         Function

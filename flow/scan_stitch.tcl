@@ -344,6 +344,8 @@ foreach slice $slices {
 # ----------------------------------------------------------------------------
 # A low-transparent latch on the launching flop's clock net holds its bit for
 # the high phase, so the capturing side gets half a period of hold margin.
+# The latch is marked dont_touch, because repair would otherwise upsize it on
+# its half-period path to the scan output, and it must stay a DLLx1.
 
 proc add_lockup {chain number flop input_net} {
     set block [ord::get_db_block]
@@ -359,6 +361,7 @@ proc add_lockup {chain number flop input_net} {
             [$latch findITerm [[$supply getMTerm] getName]] connect [$supply getNet]
         }
     }
+    $latch setDoNotTouch 1
     lassign [$flop getLocation] x y
     $latch setLocation $x $y
     if {[$flop getPlacementStatus] ni {NONE UNPLACED}} { $latch setPlacementStatus PLACED }

@@ -155,7 +155,7 @@ proc read_chain_file {path} {
     foreach line [split [read $file] \n] {
         if {[regexp {^chain (\d+) .*length (\d+) lockups (\d+) output (\w+)} $line -> chain length lockups output]} {
             set current $chain
-            dict set chains $chain [dict create length $length output $output elements {}]
+            dict set chains $chain [dict create length $length lockups $lockups output $output elements {}]
         } elseif {[regexp {^\s+\S+\s+(flop|lockup)\s+\S+\s+\S\s+\S+\s+(\S+)$} $line -> kind name]} {
             dict with chains $current { lappend elements [list $kind $name] }
         }
@@ -248,7 +248,10 @@ dict for {chain trace} $traces {
     dict set lengths $chain $length
     set lockups [llength [lsearch -all -index 0 $elements lockup]]
     set clocks  [lsort -unique [lmap element [flops_of $elements] {lindex $element 2}]]
-    if {[llength $blocks]} { set clocks [lmap element $blocks {lindex $element 1}] }
+    if {[llength $blocks]} {
+        set clocks [list "through [join [lmap element $blocks {lindex $element 1}] {, }]"]
+        if {[dict exists $partition_chains $port_index]} { set lockups [dict get $partition_chains $port_index lockups] }
+    }
     puts [format "%-6s %-14s %-14s %7s %8d  %-8s %s" $chain "scan_in\[$chain\]" [dict get $trace end] $length $lockups \
         [expr {[dict get $trace parity] ? "inverted" : "true"}] [join $clocks ", "]]
 }

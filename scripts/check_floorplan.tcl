@@ -270,7 +270,7 @@ if {$design eq "gemv_partition"} {
         lappend channels [format %.2f [expr {[um [[$right getBBox] xMin]] - [um [[$left getBBox] xMax]]}]]
     }
     check partition_channels [expr {[tcl::mathfunc::max {*}$channels] <= 12.0}] "channels $channels um (at most 12)"
-    set band [expr {[um [$core yMax]] - [um [[lindex $partitions 0] getBBox] yMax]]}]
+    set band [expr {[um [$core yMax]] - [um [[[lindex $partitions 0] getBBox] yMax]]}]
     check top_band [expr {$band >= $band_height_min}] [format "%.1f um above the partitions (at least %.0f)" $band $band_height_min]
     foreach inst $partitions {
         check partition_orient [expr {[$inst getOrient] eq "R0"}] "[$inst getName] [$inst getOrient]"
@@ -285,10 +285,14 @@ if {$design eq "gemv_partition"} {
     }
     check sram_upright [expr {$upright == 3 && [llength $srams] == 3}] "$upright of [llength $srams] upright"
     check sram_north_edge [expr {$north == 3}] "$north of 3 on the north edge"
-    set middle [lindex [lsort -command {apply {{a b} {
-        set c [expr {[[ord::get_db_block] getDieArea] xMax] / 2.0}]
-        expr {abs(([[$a getBBox] xMin] + [[$a getBBox] xMax]) / 2.0 - $c) > abs(([[$b getBBox] xMin] + [[$b getBBox] xMax]) / 2.0 - $c) ? 1 : -1}
-    }}} $srams] 0]
+    set middle ""
+    foreach inst $srams {
+        set offset [expr {abs([centre_x [$inst getBBox]] - $width / 2)}]
+        if {$middle eq "" || $offset < $middle_offset} {
+            set middle $inst
+            set middle_offset $offset
+        }
+    }
     set middle_x [centre_x [$middle getBBox]]
     check sram_middle [expr {abs($middle_x - $width / 2) < 0.1 * $width}] [format "%s at x %.1f of %.1f um" [$middle getName] $middle_x $width]
     set west_ok 1

@@ -51,10 +51,10 @@ step cases make --no-print-directory check-cases
 function_checks=$!
 
 # flow through placement, then early constraint checks on what was placed
-step partition_place make --no-print-directory THREADS=4 place-partition abstract-partition
+step partition_place make --no-print-directory FLOW_THREADS=4 place-partition abstract-partition
 signoff_step partition_early signoff/gemv_partition.toml --early build/gemv_partition/placed.odb -j 2 \
     --out build/signoff/ci_partition_early
-step tile_place make --no-print-directory THREADS=4 place-tile
+step tile_place make --no-print-directory FLOW_THREADS=4 place-tile
 signoff_step tile_early signoff/gemv_tile.toml --early build/gemv_tile/placed.odb -j 2 \
     --out build/signoff/ci_tile_early
 step floorplan make --no-print-directory check-floorplan

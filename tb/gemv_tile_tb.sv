@@ -252,7 +252,8 @@ module gemv_tile_tb;
     end
   end
 
-  // Outputs are low from the third edge of reset through the second edge after it
+  // Outputs fall at the third edge of reset and may rise at the third edge
+  // after it ends.
   always @(negedge core_clk) begin
     if (checking && ((reset_edges >= 3) || (release_edges >= 1 && release_edges <= 2))) begin
       if (cmd_valid !== 1'b0)
@@ -264,8 +265,6 @@ module gemv_tile_tb;
     end
     if (checking && ready_at_release && release_edges == 3 && act_ready !== 1'b1)
       report("act_ready low in the first cycle after core reset");
-    if (ready_at_release && release_edges < 8)
-      $display("DEBUG release_edges %0d reset_edges %0d act_ready %b act_valid %b", release_edges, reset_edges, act_ready, act_valid);
     if (checking && bist_window && act_ready !== 1'b0)
       report("act_ready high while BIST runs");
   end
@@ -639,8 +638,8 @@ module gemv_tile_tb;
     clear_errors();
 
     // A vector waiting at the end of reset is taken whole from its first beat.
-    // It is presented after the third edge of reset, because act_ready falls
-    // only there, one edge ahead of the loader's own reset.
+    // It is presented once act_ready has fallen, because a beat in the first
+    // three cycles of reset may be taken and lost.
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_cycles(3);

@@ -122,7 +122,7 @@ module scan_shift_bench #(
         end
       end
     end
-    $display("scan_shift: %0d chains, %0d cycles, %s", CHAINS, cycles, failed ? "FAIL" : "PASS");
+    $display("scan_shift: %0d chains, %0d cycles, %s", CHAINS, cycles, failed != 0 ? "FAIL" : "PASS");
     $finish;
   end
 

@@ -17,7 +17,7 @@ module tile_scan_tb;
     .scan_out (scan_out)
   );
 
-  // Both scan clocks come from the tester in phase; the TAP stays in reset.
+  // Both scan clocks come from the tester in phase, and the TAP stays in reset.
   gemv_tile dut (
     .core_clk     (clock),
     .core_rst_n   (1'b1),
