@@ -31,14 +31,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gemv_tile_tb",
@@ -55,7 +79,9 @@
       "tb/gemv_tile_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -74,9 +100,26 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/gemv_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "gemv_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/gemv_tile/config.mk", "sdc": ["constraints/gemv_tile.sdc"]},
-  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A 5.5GHz 0.84TOPS/mm2 Neural Network Engine with Stream Architecture and Resonant Clock Mesh, section III"]}
+  "flow": {
+    "config": "flow/gemv_tile/config.mk",
+    "sdc": [
+      "constraints/gemv_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A 5.5GHz 0.84TOPS/mm2 Neural Network Engine with Stream Architecture and Resonant Clock Mesh, section III"
+    ]
+  }
 }
