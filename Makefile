@@ -31,3 +31,5 @@ check-cases:
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+
+include scripts/checks.mk
