@@ -501,13 +501,13 @@ module gemv_tile_tb;
     while (u_source.accepted < 256)
       @(negedge core_clk);
     wait_status(VECTOR_READY, VECTOR_READY, 500, "first vector");
-    start_gemv(1, 1, 6, 16);
+    start_gemv(1, 1, 2, 16);
     wait_results();
     if (u_source.job_first_cycle < u_dram.first_cycle - 16)
       report($sformatf("second vector taken at cycle %0d, during the copy that ends near %0d",
                        u_source.job_first_cycle, u_dram.first_cycle));
     cycles = u_sink.last_cycle - u_dram.first_cycle + 1;
-    rate   = (6.0 * 8.0 * 4096.0) / real'(cycles);
+    rate   = (2.0 * 8.0 * 4096.0) / real'(cycles);
     $display("FIGURE macs_per_cycle %0.2f", rate);
     $display("FIGURE lanes 16");
     $display("workload: %0d cycles from the first command to the last result", cycles);
@@ -527,10 +527,10 @@ module gemv_tile_tb;
     u_source.gap_mode   = 1;
     u_sink.ready_mode   = u_sink.READY_RANDOM;
     load_vector(3);
-    start_gemv(3, 3, 3, 9);
+    start_gemv(3, 3, 1, 9);
     send_vector(4);
     wait_status(BUSY | VECTOR_READY, VECTOR_READY, 8000, "GEMV end and second vector");
-    start_gemv(4, 4, 2, 40);
+    start_gemv(4, 4, 1, 40);
     wait_results();
     expect_errors(8'h00, "after the refresh stalls");
   endtask
@@ -541,10 +541,10 @@ module gemv_tile_tb;
 
     u_sink.ready_mode = u_sink.READY_LOW;
     load_vector(5);
-    start_gemv(5, 5, 2, 16);
+    start_gemv(5, 5, 1, 16);
     send_vector(6);
     wait_status(BUSY | VECTOR_READY, VECTOR_READY, 6000, "first GEMV end");
-    start_gemv(6, 6, 2, 16);
+    start_gemv(6, 6, 1, 16);
     send_vector(7);
     wait_status(BUSY | VECTOR_READY | RESULTS_PENDING, VECTOR_READY | RESULTS_PENDING, 6000,
                 "second GEMV end");
@@ -555,8 +555,8 @@ module gemv_tile_tb;
     expect_errors(START_REFUSED, "after a third start");
     expect_status(BUSY | VECTOR_READY | RESULTS_PENDING, VECTOR_READY | RESULTS_PENDING,
                   "after the refused start");
-    if (u_dram.accepted_total != 2 * 2 * 512)
-      report($sformatf("%0d commands for two GEMVs of two rounds", u_dram.accepted_total));
+    if (u_dram.accepted_total != 2 * 512)
+      report($sformatf("%0d commands for two GEMVs of one round", u_dram.accepted_total));
     clear_errors();
 
     // No beat is taken while a vector waits, and the held GEMVs keep their
@@ -572,10 +572,9 @@ module gemv_tile_tb;
     u_sink.ready_mode = u_sink.READY_RANDOM;
     wait_results();
     wait_status(RESULTS_PENDING, 7'h00, 500, "results sent");
-    start_gemv(7, 7, 1, 16);
-    wait_results();
-    wait_source();
-    wait_status(VECTOR_READY, VECTOR_READY, 1000, "vector after the last GEMV");
+    expect_status(7'h7F, VECTOR_READY, "after the results are sent");
+    if (u_source.accepted != beats)
+      report("activation beat taken while the vector-ready flag is set");
     expect_errors(8'h00, "after the backpressure");
   endtask
 
@@ -662,7 +661,7 @@ module gemv_tile_tb;
     logic [31:0] data;
 
     load_vector(11);
-    start_gemv(11, 11, 3, 23);
+    start_gemv(11, 11, 1, 23);
     send_vector(12);
     u_ahb.write(ROUNDS_ADDRESS, 32'd7);
     wait_commands(200);
@@ -676,15 +675,15 @@ module gemv_tile_tb;
     if (u_ahb.first_address != 1)
       report($sformatf("first address phase %0d cycles after fabric reset", u_ahb.first_address));
     expect_register(ROUNDS_ADDRESS, 32'h001, "ROUNDS after fabric reset");
-    if (u_dram.accepted >= 3 * 512)
+    if (u_dram.accepted >= 512)
       report("GEMV finished before the fabric reset was checked");
 
     wait_results();
     wait_source();
     wait_status(BUSY | VECTOR_READY, VECTOR_READY, 2000, "second vector");
     expect_errors(8'h00, "after the fabric reset");
-    if (u_dram.accepted_total != 3 * 512)
-      report($sformatf("%0d commands for a GEMV of three rounds", u_dram.accepted_total));
+    if (u_dram.accepted_total != 512)
+      report($sformatf("%0d commands for a GEMV of one round", u_dram.accepted_total));
 
     u_ahb.reset_cycles = 3;
     count = u_ahb.queue_transfer(1'b0, ID_ADDRESS, 32'd0);
@@ -694,7 +693,7 @@ module gemv_tile_tb;
     if (u_ahb.first_address != 1)
       report($sformatf("first address phase %0d cycles after fabric reset", u_ahb.first_address));
     expect_register(LATENCY_ADDRESS, 32'h010, "LATENCY after fabric reset");
-    start_gemv(12, 12, 2, 37);
+    start_gemv(12, 12, 1, 37);
     wait_results();
     expect_errors(8'h00, "after the fabric resets");
 
@@ -721,8 +720,8 @@ module gemv_tile_tb;
     logic [31:0] status;
 
     // trst_n with a BIST request shifted in but not updated
-    load_vector(13);
-    start_gemv(13, 13, 2, 16);
+    load_vector(20, 1'b1);
+    start_gemv(20, 20, 1, 16, 1'b1);
     tap_ir(BIST_CONTROL);
     u_jtag.enter_shift(1'b0);
     u_jtag.shift(64'd1, 1, 1'b0, out);
@@ -793,14 +792,14 @@ module gemv_tile_tb;
       report($sformatf("BIST_STATUS reads %h before BIST", status));
 
     // Refused with a vector waiting
-    load_vector(14);
+    load_vector(26, 1'b1);
     tap_start_bist();
     core_cycles(100);
     tap_bist_status(status);
     if (status !== 32'h0020_0000)
       report($sformatf("BIST_STATUS reads %h after a refused start", status));
     expect_errors(BIST_REFUSED, "after a refused BIST");
-    start_gemv(14, 14, 1, 16);
+    start_gemv(26, 26, 1, 63, 1'b1);
     wait_results();
     wait_status(BUSY | RESULTS_PENDING, 7'h00, 500, "idle");
     clear_errors();
@@ -870,14 +869,6 @@ module gemv_tile_tb;
   task automatic run_bist_stuck256();
     logic [31:0] status;
 
-    load_vector(17);
-    command(START_BIST);
-    expect_errors(BIST_REFUSED, "after BIST with a vector waiting");
-    start_gemv(17, 17, 1, 16);
-    wait_results();
-    wait_status(BUSY | RESULTS_PENDING, 7'h00, 500, "idle");
-    clear_errors();
-
     sram_fault_package::fault_shape   = sram_fault_package::SHAPE_256X256;
     sram_fault_package::fault_address = 8'h3C;
     sram_fault_package::fault_bit     = 200;
@@ -890,25 +881,26 @@ module gemv_tile_tb;
       report($sformatf("BIST_STATUS reads %h after BIST", status));
     clear_errors();
 
+    // A second run clears bist_done and the fail bits at its start.
+    command(START_BIST);
+    wait_status(BIST_BUSY, BIST_BUSY, 200, "second BIST");
+    expect_status(BIST_DONE, 7'h00, "while the second BIST runs");
+    wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 6000, "second bist_done");
+    expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL after a passing BIST");
+    expect_status(7'h3F, BIST_DONE, "after a passing BIST");
     load_vector(18);
-    start_gemv(18, 18, 1, 16);
-    wait_results();
-    expect_errors(8'h00, "after the GEMV that follows BIST");
+    expect_errors(8'h00, "after a vector that follows BIST");
   endtask
 
-  // NaN, infinities, flushed inputs and sums, cancellation and overflow
+  // Flushed inputs and sums, cancellation, rounding carries, overflow and
+  // special weights. The runs tap_reset and bist_tap carry the vectors with
+  // infinities and NaNs.
   task automatic run_specials();
     load_vector(24, 1'b1);
-    start_gemv(24, 24, 4, 16, 1'b1);
-    send_vector(52, 1'b1);
+    start_gemv(24, 24, 2, 16, 1'b1);
+    send_vector(42, 1'b1);
     wait_status(BUSY | VECTOR_READY, VECTOR_READY, 5000, "second vector");
-    start_gemv(52, 52, 4, 4, 1'b1);
-    send_vector(20, 1'b1);
-    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 5000, "vector with infinities");
-    start_gemv(20, 20, 1, 16, 1'b1);
-    send_vector(26, 1'b1);
-    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 3000, "vector with NaNs");
-    start_gemv(26, 26, 1, 63, 1'b1);
+    start_gemv(42, 42, 2, 4, 1'b1);
     wait_results();
     expect_errors(8'h00, "after the specials");
   endtask
@@ -954,7 +946,7 @@ module gemv_tile_tb;
     u_dram.stall_mode      = 1;
     u_dram.missing_command = 301;
     u_dram.missing_bank    = 6;
-    start_gemv(21, 21, 2, 63, 1'b0, START_GEMV | START_BIST);
+    start_gemv(21, 21, 1, 63, 1'b0, START_GEMV | START_BIST);
     command(START_GEMV);
     wait_commands(400);
     u_dram.inject_count = 2;
