@@ -17,15 +17,15 @@ section, and the reference model (``model/gemv_model.py``) follows it.
 
 The classes of a BF16 input are given in the table below.
 
-============  ==============  ===============================================
-Class         Encoding        Treatment
-============  ==============  ===============================================
-Zero          e = 0           zero, whatever the fraction and sign (subnormal
-                              inputs are flushed)
-Normal        1 <= e <= 254   significand M = 128 + f, value M * 2^(e-134)
-Infinity      e = 255, f = 0  signed infinity
-NaN           e = 255, f != 0 NaN
-============  ==============  ===============================================
+========  ===================  ===============================================
+Class     Encoding             Treatment
+========  ===================  ===============================================
+Zero      e = 0                zero, whatever the fraction and sign (subnormal
+                               inputs are flushed)
+Normal    1 <= e <= 254        significand M = 128 + f, value M * 2^(e-134)
+Infinity  e = 255, f = 0       signed infinity
+NaN       e = 255, f != 0      NaN
+========  ===================  ===============================================
 
 2. Products
 ===========
@@ -97,18 +97,18 @@ result is ``acc`` after column beat 255.
 The pipeline stages that carry these steps are listed below. The stage
 number counts clock edges from the bank port register.
 
-=======  ========================  =============================================
-Stage    Unit                      Work
-=======  ========================  =============================================
-1        ``vector_store``          weight and vector word meet
-2 - 3    ``bf16_multiplier``       class decode, sign, exponent sum, 8 x 8
-                                   significand product
-4 - 5    ``product_align``         largest exponent, shift, truncate, negate
-6 - 7    ``adder_tree``            16-input carry-save tree, Ladner-Fischer
-                                   carry-propagate adder
-8        ``fp32_accumulator``      leading-zero count, normalize ``S``
-9 - 10   ``fp32_accumulator``      add to the row's accumulator, round
-=======  ========================  =============================================
+======  ====================  =========================================
+Stage   Unit                  Work
+======  ====================  =========================================
+1       ``vector_store``      weight and vector word meet
+2 - 3   ``bf16_multiplier``   class decode, sign, exponent sum, 8 x 8
+                              significand product
+4 - 5   ``product_align``     largest exponent, shift, truncate, negate
+6 - 7   ``adder_tree``        16-input carry-save tree, Ladner-Fischer
+                              carry-propagate adder
+8       ``fp32_accumulator``  leading-zero count, normalize ``S``
+9 - 10  ``fp32_accumulator``  add to the row's accumulator, round
+======  ====================  =========================================
 
 Rows A and B of a pair alternate beat by beat, so each accumulator is read
 two cycles after it was last written. The two-stage add of stages 9 and 10

@@ -17,59 +17,59 @@ are named by their ``+test=`` argument in ``tb/gemv_tile_tb.sv``.
 
 The findings of the first review are listed below.
 
-=====  ==============================================  ========  ==============================================  ==========================
-ID     Failing case                                    Severity  Fix                                             Cover
-=====  ==============================================  ========  ==============================================  ==========================
-O1     DRAM refresh (about 250 cycles every 3.9 us)    high      ``cmd_ready`` on the command port, beats        run ``refresh``
-       cannot pause a valid-only command stream, so              exactly L cycles after acceptance, pairs
-       a count-based close sums missing beats                    closed by count after the last strobe
-O2     One partial-sum register serves an interleaved  medium    ``psum_a`` and ``psum_b`` presented together    RTL assertion in
-       pair: row B overwrites row A before the                   and held until the next close                   ``result_collector``,
-       12-cycle read                                                                                             every run
-O3     Beats in flight across a short core reset       high      beat-expected strobe (accepted command          run ``core_reset``
-       misframe every later row                                  delayed by L); unexpected beats dropped with
-                                                                 an error bit
-L1     A reset of one side replays a toggle-           high      four-phase handshakes, each half held idle      runs ``fabric_reset``,
-       synchronized command, possibly a BIST start               during the other side's reset; starts refused   ``tap_reset``,
-       under a running GEMV                                      while busy; BIST only when idle                 ``errors``
-L2     A core reset after beat 99 leaves every later   high      ``act_first`` and ``act_last`` framing; after   run ``core_reset``
-       vector rotated by 102 beats                               a core reset beats are dropped until
-                                                                 ``act_first``
-L3     With ``result_ready`` low, the next GEMV        high      results in a 512-word ring with credits, a      run ``backpressure``
-       overwrites unread results                                 round starts only when a word is free
-L4     ``scan_enable`` held by case analysis in every  high      ``scan_enable`` free in ``shift`` with an       shift-mode timing,
-       mode leaves its tree and every gated                      input delay; only ``test_mode`` by case         scan shift simulation
-       register's shift path untimed                             analysis                                        (first full pass)
-L5     A two-flop reset synchronizer drops the first   medium    ``fabric_rst_n`` timed with the AHB budget and  run ``fabric_reset``
-       AHB write after a fabric reset                            registered once
-B1     A 90 x 93 um partition holds 2,950 um2 of       high      partitions of about 98 x 98 um, re-derived      placed utilization,
-       cells at 53%, against about 3,300 um2 needed              from the first synthesis                        ``make check-floorplan``
-B2     ``cells`` at twice the estimate lets the size   medium    none: synthesis settings move the count by      cell count in ``runs/``
-       check pass 75,000 cells                                   half; the own utilization check catches growth  at every synthesis
-B3     The fakeram Liberty gives about 2.4 mW, below   medium    ``macro_mw`` of 3 and 6 mW added to the         sign-off ``ir`` at each
-       the specified 3 and 6 mW                                  Liberty figure                                  level (first full pass)
-B4     798 top SRAM inputs at 55 ps of hold need       medium    SRAM clock pins hung about 50 ps ahead of their own hold-buffer area
-       about 290 um2 of hold buffers, 14 to 18% of               driving registers; HB delay cells freed         script (first full pass)
-       the top's cell area
-=====  ==============================================  ========  ==============================================  ==========================
+==  ==============================================  ========  ==============================================  ========================
+ID  Failing case                                    Severity  Fix                                             Cover
+==  ==============================================  ========  ==============================================  ========================
+O1  DRAM refresh (about 250 cycles every 3.9 us)    high      ``cmd_ready`` on the command port, beats        run ``refresh``
+    cannot pause a valid-only command stream, so              exactly L cycles after acceptance, pairs
+    a count-based close sums missing beats                    closed by count after the last strobe
+O2  One partial-sum register serves an interleaved  medium    ``psum_a`` and ``psum_b`` presented together    RTL assertion in
+    pair: row B overwrites row A before the                   and held until the next close                   ``result_collector``,
+    12-cycle read                                                                                             every run
+O3  Beats in flight across a short core reset       high      beat-expected strobe (accepted command          run ``core_reset``
+    misframe every later row                                  delayed by L); unexpected beats dropped with
+                                                              an error bit
+L1  A reset of one side replays a toggle-           high      four-phase handshakes, each half held idle      runs ``fabric_reset``,
+    synchronized command, possibly a BIST start               during the other side's reset; starts refused   ``tap_reset``,
+    under a running GEMV                                      while busy; BIST only when idle                 ``errors``
+L2  A core reset after beat 99 leaves every later   high      ``act_first`` and ``act_last`` framing; after   run ``core_reset``
+    vector rotated by 102 beats                               a core reset beats are dropped until
+                                                              ``act_first``
+L3  With ``result_ready`` low, the next GEMV        high      results in a 512-word ring with credits, a      run ``backpressure``
+    overwrites unread results                                 round starts only when a word is free
+L4  ``scan_enable`` held by case analysis in every  high      ``scan_enable`` free in ``shift`` with an       shift-mode timing,
+    mode leaves its tree and every gated                      input delay; only ``test_mode`` by case         scan shift simulation
+    register's shift path untimed                             analysis                                        (first full pass)
+L5  A two-flop reset synchronizer drops the first   medium    ``fabric_rst_n`` timed with the AHB budget and  run ``fabric_reset``
+    AHB write after a fabric reset                            registered once
+B1  A 90 x 93 um partition holds 2,950 um2 of       high      partitions of about 98 x 98 um, re-derived      placed utilization,
+    cells at 53%, against about 3,300 um2 needed              from the first synthesis                        ``make check-floorplan``
+B2  ``cells`` at twice the estimate lets the size   medium    none: synthesis settings move the count by      cell count in ``runs/``
+    check pass 75,000 cells                                   half; the own utilization check catches growth  at every synthesis
+B3  The fakeram Liberty gives about 2.4 mW, below   medium    ``macro_mw`` of 3 and 6 mW added to the         sign-off ``ir`` at each
+    the specified 3 and 6 mW                                  Liberty figure                                  level (first full pass)
+B4  798 top SRAM inputs at 55 ps of hold need       medium    SRAM clock pins hung about 50 ps ahead of       own hold-buffer area
+    about 290 um2 of hold buffers, 14 to 18% of               their driving registers; HB delay cells         script (first full pass)
+    the top's cell area                                       freed
+==  ==============================================  ========  ==============================================  ========================
 
 The findings of the second review are listed below.
 
-=====  ==============================================  ========  ==============================================  ==========================
-ID     Failing case                                    Severity  Fix                                             Cover
-=====  ==============================================  ========  ==============================================  ==========================
-R1     A fabric reset alone returns L to its default   high      ``ROUNDS`` and ``LATENCY`` copied into the      run ``fabric_reset``
-       under a running GEMV, so strobes run ahead of             core domain at each accepted start and used
-       the data                                                  until the GEMV's last result is sent
-R2     The top's IR analysis sees no current for the   high      the partitions count at the top with their      top ``ir`` report
-       four partitions                                           own run's power, which the sign-off takes for   (first full pass)
-                                                                 a hardened block by default
-R3     BIST erases a waiting vector and leaves it      high      BIST refused while a vector is partly loaded    run ``bist_stuck64``
-       marked ready; beats accepted during BIST are              or waiting; ``act_ready`` low and GEMV starts
-       lost                                                      refused while BIST runs
-R4     The first whole vector after every core reset   high      ``act_first``; after a core reset beats are     run ``core_reset``
-       is discarded                                              dropped only until ``act_first``
-R5     With TCK stopped, a core reset makes a raised   high      after reset the receiver acknowledges a         run ``tap_reset``
-       TAP request look new, so BIST runs again                  request that is already high without
-       unasked                                                   performing it, and sets ``command_aborted``
-=====  ==============================================  ========  ==============================================  ==========================
+==  =============================================  ========  =============================================  ====================
+ID  Failing case                                   Severity  Fix                                            Cover
+==  =============================================  ========  =============================================  ====================
+R1  A fabric reset alone returns L to its default  high      ``ROUNDS`` and ``LATENCY`` copied into the     run ``fabric_reset``
+    under a running GEMV, so strobes run ahead of            core domain at each accepted start and used
+    the data                                                 until the GEMV's last result is sent
+R2  The top's IR analysis sees no current for the  high      the partitions count at the top with their     top ``ir`` report
+    four partitions                                          own run's power, which the sign-off takes for  (first full pass)
+                                                             a hardened block by default
+R3  BIST erases a waiting vector and leaves it     high      BIST refused while a vector is partly loaded   run ``bist_stuck64``
+    marked ready; beats accepted during BIST are             or waiting; ``act_ready`` low and GEMV starts
+    lost                                                     refused while BIST runs
+R4  The first whole vector after every core reset  high      ``act_first``; after a core reset beats are    run ``core_reset``
+    is discarded                                             dropped only until ``act_first``
+R5  With TCK stopped, a core reset makes a raised  high      after reset the receiver acknowledges a        run ``tap_reset``
+    TAP request look new, so BIST runs again                 request that is already high without
+    unasked                                                  performing it, and sets ``command_aborted``
+==  =============================================  ========  =============================================  ====================

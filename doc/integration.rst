@@ -42,14 +42,14 @@ The budgets below are the delay allowed outside the tile, from the mean
 clock arrival at the tile's port registers, with a minimum delay of 0. They
 are given in the table below.
 
-=======================================  =========  ===========
-Ports                                    Clock      Budget
-=======================================  =========  ===========
-``bank_data``, ``bank_valid``            core_clk   470 ps in
-``act_*``, ``result_*``, ``cmd_*``       core_clk   590 ps
-AHB-Lite (``h*``, ``fabric_rst_n``)      fabric_clk 1.25 ns
-``tms``, ``tdi``, ``tdo``                tck        8 ns
-=======================================  =========  ===========
+===================================  ==========  =========
+Ports                                Clock       Budget
+===================================  ==========  =========
+``bank_data``, ``bank_valid``        core_clk    470 ps in
+``act_*``, ``result_*``, ``cmd_*``   core_clk    590 ps
+AHB-Lite (``h*``, ``fabric_rst_n``)  fabric_clk  1.25 ns
+``tms``, ``tdi``, ``tdo``            tck         8 ns
+===================================  ==========  =========
 
 ``cmd_ready`` and ``result_ready`` each act as the load enable of their own
 output register, so one command and one result beat can pass every cycle.

@@ -34,51 +34,51 @@ clocks, the resets and ``test_mode``. ``cmd_ready`` and ``result_ready`` are
 also the load enables of their stream's output registers, so that a
 transfer can complete every cycle.
 
-=====================  =====  ======  ============  ==============================
-Port                   Dir    Width   Clock         Function
-=====================  =====  ======  ============  ==============================
-``core_clk``           in     1       --            core clock, 850 MHz
-``core_rst_n``         in     1       async         core reset, active low
-``fabric_clk``         in     1       --            AHB-Lite clock, 400 MHz
-``fabric_rst_n``       in     1       fabric_clk    AHB-Lite reset (HRESETn)
-``tck``                in     1       --            JTAG clock, up to 50 MHz
-``trst_n``             in     1       async         JTAG reset, active low
-``bank_data``          in     1024    core_clk      bank weight beats
-``bank_valid``         in     16      core_clk      one valid per bank
-``act_data``           in     256     core_clk      activation beat, 16 BF16
-``act_first``          in     1       core_clk      beat 0 of a vector
-``act_last``           in     1       core_clk      beat 255 of a vector
-``act_valid``          in     1       core_clk      activation beat valid
-``act_ready``          out    1       core_clk      activation beat accepted
-``result_data``        out    128     core_clk      four FP32 results
-``result_last``        out    1       core_clk      last beat of a GEMV
-``result_valid``       out    1       core_clk      result beat valid
-``result_ready``       in     1       core_clk      result beat accepted
-``cmd_valid``          out    1       core_clk      column command valid
-``cmd_ready``          in     1       core_clk      column command accepted
-``cmd_round``          out    9       core_clk      round ``n``
-``cmd_row_b``          out    1       core_clk      0 for row A, 1 for row B
-``cmd_beat``           out    8       core_clk      column beat ``k``
-``hsel``               in     1       fabric_clk    AHB-Lite slave select
-``haddr``              in     12      fabric_clk    byte address
-``htrans``             in     2       fabric_clk    transfer type
-``hwrite``             in     1       fabric_clk    write
-``hsize``              in     3       fabric_clk    transfer size
-``hburst``             in     3       fabric_clk    burst type (ignored)
-``hprot``              in     4       fabric_clk    protection (ignored)
-``hwdata``             in     32      fabric_clk    write data
-``hready``             in     1       fabric_clk    previous transfer done
-``hreadyout``          out    1       fabric_clk    this slave done
-``hrdata``             out    32      fabric_clk    read data
-``hresp``              out    1       fabric_clk    always OKAY (0)
-``tms``                in     1       tck           test mode select
-``tdi``                in     1       tck           test data in
-``tdo``                out    1       tck (fall)    test data out
-``scan_in``            in     24      --            scan chain inputs
-``scan_out``           out    24      --            scan chain outputs
-``scan_enable``        in     1       --            scan shift enable
-``test_mode``          in     1       --            scan test mode
-=====================  =====  ======  ============  ==============================
+================  ===  =====  ==========  ========================
+Port              Dir  Width  Clock       Function
+================  ===  =====  ==========  ========================
+``core_clk``      in   1      --          core clock, 850 MHz
+``core_rst_n``    in   1      async       core reset, active low
+``fabric_clk``    in   1      --          AHB-Lite clock, 400 MHz
+``fabric_rst_n``  in   1      fabric_clk  AHB-Lite reset (HRESETn)
+``tck``           in   1      --          JTAG clock, up to 50 MHz
+``trst_n``        in   1      async       JTAG reset, active low
+``bank_data``     in   1024   core_clk    bank weight beats
+``bank_valid``    in   16     core_clk    one valid per bank
+``act_data``      in   256    core_clk    activation beat, 16 BF16
+``act_first``     in   1      core_clk    beat 0 of a vector
+``act_last``      in   1      core_clk    beat 255 of a vector
+``act_valid``     in   1      core_clk    activation beat valid
+``act_ready``     out  1      core_clk    activation beat accepted
+``result_data``   out  128    core_clk    four FP32 results
+``result_last``   out  1      core_clk    last beat of a GEMV
+``result_valid``  out  1      core_clk    result beat valid
+``result_ready``  in   1      core_clk    result beat accepted
+``cmd_valid``     out  1      core_clk    column command valid
+``cmd_ready``     in   1      core_clk    column command accepted
+``cmd_round``     out  9      core_clk    round ``n``
+``cmd_row_b``     out  1      core_clk    0 for row A, 1 for row B
+``cmd_beat``      out  8      core_clk    column beat ``k``
+``hsel``          in   1      fabric_clk  AHB-Lite slave select
+``haddr``         in   12     fabric_clk  byte address
+``htrans``        in   2      fabric_clk  transfer type
+``hwrite``        in   1      fabric_clk  write
+``hsize``         in   3      fabric_clk  transfer size
+``hburst``        in   3      fabric_clk  burst type (ignored)
+``hprot``         in   4      fabric_clk  protection (ignored)
+``hwdata``        in   32     fabric_clk  write data
+``hready``        in   1      fabric_clk  previous transfer done
+``hreadyout``     out  1      fabric_clk  this slave done
+``hrdata``        out  32     fabric_clk  read data
+``hresp``         out  1      fabric_clk  always OKAY (0)
+``tms``           in   1      tck         test mode select
+``tdi``           in   1      tck         test data in
+``tdo``           out  1      tck (fall)  test data out
+``scan_in``       in   24     --          scan chain inputs
+``scan_out``      out  24     --          scan chain outputs
+``scan_enable``   in   1      --          scan shift enable
+``test_mode``     in   1      --          scan test mode
+================  ===  =====  ==========  ========================
 
 Bank ``4p+b`` is bank ``b`` of partition ``p``, on
 ``bank_data[64*(4p+b) +: 64]`` and ``bank_valid[4p+b]``. ``tdo`` is driven at
@@ -94,15 +94,15 @@ beat ``k = c / 16`` and bank ``b = (c / 4) mod 4``, at lane ``j = c mod 4``
 within the bank's beat. The layouts of the ports follow from this, as given in
 the table below.
 
-====================================  ==========================================
-Field                                 Contents
-====================================  ==========================================
-``act_data[16*i +: 16]`` of beat k    element ``16k + i`` of the vector
-``bank_data[64*(4p+b) + 16*j +: 16]`` weight of row ``8n + 2p + r``, column
-                                      ``16k + 4b + j``, for the command
-                                      (``n``, ``r``, ``k``)
+=====================================  =====================================
+Field                                  Contents
+=====================================  =====================================
+``act_data[16*i +: 16]`` of beat k     element ``16k + i`` of the vector
+``bank_data[64*(4p+b) + 16*j +: 16]``  weight of row ``8n + 2p + r``, column
+                                       ``16k + 4b + j``, for the command
+                                       (``n``, ``r``, ``k``)
 ``result_data[32*i +: 32]`` of beat m  result of row ``4m + i``
-====================================  ==========================================
+=====================================  =====================================
 
 4. Activation-in stream
 =======================
@@ -215,15 +215,15 @@ must be loaded again after it. When the run ends, ``BIST_FAIL`` holds one bit
 for each memory and ``STATUS.bist_done`` rises 64 core cycles later, so the
 fail bits are stable when done is read from either clock.
 
-======  ==============================================
+======  ===============================================
 Bit     Memory
-======  ==============================================
+======  ===============================================
 0 - 15  vector memory of bank ``b`` in partition ``p``,
         bit ``4p + b``
 16      next-vector memory
 17      result memory 0 (ring words 0 to 255)
 18      result memory 1 (ring words 256 to 511)
-======  ==============================================
+======  ===============================================
 
 10. AHB-Lite registers
 ======================
@@ -235,21 +235,21 @@ is held with ``hreadyout`` low until the previous command has been taken by the
 core domain, so commands are never lost or merged. The register map is given
 below.
 
-=======  ============  ======  ==========  ===================================
-Offset   Name          Access  Reset       Fields
-=======  ============  ======  ==========  ===================================
-0x000    ``ID``        RO      0x47454D56  constant
-0x004    ``COMMAND``   WO      --          bit 0 ``START_GEMV``, bit 1
-                                           ``START_BIST``, bit 2
-                                           ``CLEAR_ERRORS``
-0x008    ``ROUNDS``    RW      0x001       bits 9:0 ``count``, rounds of 8
-                                           rows
-0x00C    ``LATENCY``   RW      0x10        bits 5:0 ``cycles``, DRAM read
-                                           latency ``L``
-0x010    ``STATUS``    RO      --          see below
-0x014    ``ERROR``     RO      0           sticky, see below
-0x018    ``BIST_FAIL`` RO      0           bits 18:0, section 9
-=======  ============  ======  ==========  ===================================
+======  ================  ======  ==========  ===============================
+Offset  Name              Access  Reset       Fields
+======  ================  ======  ==========  ===============================
+0x000   ``ID``            RO      0x47454D56  constant
+0x004   ``COMMAND``       WO      --          bit 0 ``START_GEMV``, bit 1
+                                              ``START_BIST``, bit 2
+                                              ``CLEAR_ERRORS``
+0x008   ``ROUNDS``        RW      0x001       bits 9:0 ``count``, rounds of 8
+                                              rows
+0x00C   ``LATENCY``       RW      0x10        bits 5:0 ``cycles``, DRAM read
+                                              latency ``L``
+0x010   ``STATUS``        RO      --          see below
+0x014   ``ERROR``         RO      0           sticky, see below
+0x018   ``BIST_FAIL``     RO      0           bits 18:0, section 9
+======  ================  ======  ==========  ===============================
 
 A ``COMMAND`` write with several bits set performs them in the order
 ``CLEAR_ERRORS``, ``START_GEMV``, ``START_BIST``, as one command. A write with
@@ -257,35 +257,36 @@ no bit set is ignored.
 
 The ``STATUS`` fields are listed below.
 
-====  ==================  =======================================================
-Bit   Name                Meaning
-====  ==================  =======================================================
-0     ``busy``            a GEMV is copying its vector, issuing commands or
+===  ===================  =================================================
+Bit  Name                 Meaning
+===  ===================  =================================================
+0    ``busy``             a GEMV is copying its vector, issuing commands or
                           waiting for partial sums
-1     ``results_pending`` results are waiting in the ring
-2     ``vector_ready``    a whole vector waits in the next-vector memory
-3     ``bist_busy``       BIST is running
-4     ``bist_done``       the last BIST run has ended (cleared by the next start)
-5     ``bist_fail``       any bit of ``BIST_FAIL`` is set
-6     ``command_pending`` a ``COMMAND`` write has not yet been taken
-====  ==================  =======================================================
+1    ``results_pending``  results are waiting in the ring
+2    ``vector_ready``     a whole vector waits in the next-vector memory
+3    ``bist_busy``        BIST is running
+4    ``bist_done``        the last BIST run has ended (cleared by the next
+                          start)
+5    ``bist_fail``        any bit of ``BIST_FAIL`` is set
+6    ``command_pending``  a ``COMMAND`` write has not yet been taken
+===  ===================  =================================================
 
 The ``ERROR`` bits are set by the core domain and cleared only by
 ``CLEAR_ERRORS`` or a core reset. They are listed below.
 
-====  =====================  ===================================================
-Bit   Name                   Set when
-====  =====================  ===================================================
-0     ``start_refused``      a GEMV start is refused (section 8)
-1     ``bist_refused``       a BIST start is refused (section 9)
-2     ``unexpected_beat``    a bank beat arrives when none is expected
-3     ``missing_valid``      an expected beat lacks a ``bank_valid`` bit
-4     ``act_dropped``        activation beats were dropped after a core reset
-5     ``act_framing``        a vector had a wrong ``act_first`` or ``act_last``
-6     ``psum_late``          a partial sum missed its deadline
-7     ``command_aborted``    a command was in flight across a core reset and
-                             was not performed
-====  =====================  ===================================================
+===  ===================  ==================================================
+Bit  Name                 Set when
+===  ===================  ==================================================
+0    ``start_refused``    a GEMV start is refused (section 8)
+1    ``bist_refused``     a BIST start is refused (section 9)
+2    ``unexpected_beat``  a bank beat arrives when none is expected
+3    ``missing_valid``    an expected beat lacks a ``bank_valid`` bit
+4    ``act_dropped``      activation beats were dropped after a core reset
+5    ``act_framing``      a vector had a wrong ``act_first`` or ``act_last``
+6    ``psum_late``        a partial sum missed its deadline
+7    ``command_aborted``  a command was in flight across a core reset and
+                          was not performed
+===  ===================  ==================================================
 
 Status and error bits reach ``fabric_clk`` and ``tck`` through two-flop
 synchronizers, so a read returns the state of a few cycles earlier.
@@ -299,17 +300,17 @@ SAMPLE/PRELOAD are not provided. Capture-IR loads ``0101``. Test-Logic-Reset,
 entered by ``trst_n`` or by five cycles of ``tms`` high, selects ``IDCODE``.
 The instructions are listed below.
 
-=======  =================  ======  =============================================
-Code     Instruction        DR      Function
-=======  =================  ======  =============================================
-0001     ``IDCODE``         32      captures 0x1047_E0F1
-1000     ``BIST_CONTROL``   1       Update-DR with 1 sends ``START_BIST``
-1001     ``BIST_STATUS``    32      captures bits 18:0 ``BIST_FAIL``, bit 19
-                                    ``bist_busy``, bit 20 ``bist_done``, bit 21
-                                    ``bist_refused``, bits 31:22 zero
-1111     ``BYPASS``         1       captures 0
-others   ``BYPASS``         1       captures 0
-=======  =================  ======  =============================================
+======  ================  ==  ===========================================
+Code    Instruction       DR  Function
+======  ================  ==  ===========================================
+0001    ``IDCODE``        32  captures 0x1047_E0F1
+1000    ``BIST_CONTROL``  1   Update-DR with 1 sends ``START_BIST``
+1001    ``BIST_STATUS``   32  captures bits 18:0 ``BIST_FAIL``, bit 19
+                              ``bist_busy``, bit 20 ``bist_done``, bit 21
+                              ``bist_refused``, bits 31:22 zero
+1111    ``BYPASS``        1   captures 0
+others  ``BYPASS``        1   captures 0
+======  ================  ==  ===========================================
 
 A ``START_BIST`` sent by the TAP while its previous command is still in flight
 is ignored. Bit 21 of ``BIST_STATUS`` is ``ERROR.bist_refused``.
@@ -322,35 +323,33 @@ The three clocks are asynchronous to each other. Commands cross from
 acknowledge handshakes, and status returns through two-flop synchronizers.
 The behaviour of a reset of each domain alone is given below.
 
-==================  ============================================================
-Reset               Effect
-==================  ============================================================
-``core_rst_n``      Passes through a two-flop synchronizer and one more
-                    register. Resets the
-                    sequencer, the partitions, the loader, the ring (unsent
-                    results are lost), the configuration copy, the error bits
-                    and BIST. ``cmd_valid``, ``result_valid`` and
-                    ``act_ready`` fall at the third edge of reset and can rise
-                    at the third edge after it ends, one edge before the
-                    logic behind them leaves reset. A transfer in the first
-                    three cycles of reset can still be accepted, and is lost
-                    with the rest of the core state. Bank beats still in
-                    flight are
-                    dropped with ``ERROR.unexpected_beat``. A command
-                    whose request is high when the core leaves reset is
-                    acknowledged without being performed, and sets
-                    ``ERROR.command_aborted``. The core takes a new command
-                    only after it has seen the request low.
-``fabric_rst_n``    Released on a ``fabric_clk`` edge and registered once. Resets
-                    the AHB-Lite registers and the fabric half of the
-                    handshake. A GEMV or BIST run in progress goes on with
-                    its own copy of the configuration. A command whose write
-                    has completed but which the core has not yet taken may
-                    be lost. The slave takes the address phase in the first
-                    cycle after reset.
-``trst_n``          Asynchronous. Resets the TAP and its half of the
-                    handshake. A BIST run in progress goes on.
-==================  ============================================================
+================  =============================================================
+Reset             Effect
+================  =============================================================
+``core_rst_n``    Passes through a two-flop synchronizer and one more
+                  register. Resets the sequencer, the partitions, the loader,
+                  the ring (unsent results are lost), the configuration copy,
+                  the error bits and BIST. ``cmd_valid``, ``result_valid`` and
+                  ``act_ready`` fall at the third edge of reset and can rise
+                  at the third edge after it ends, one edge before the logic
+                  behind them leaves reset. A transfer in the first three
+                  cycles of reset can still be accepted, and is lost with the
+                  rest of the core state. Bank beats still in flight are
+                  dropped with ``ERROR.unexpected_beat``. A command whose
+                  request is high when the core leaves reset is acknowledged
+                  without being performed, and sets ``ERROR.command_aborted``.
+                  The core takes a new command only after it has seen the
+                  request low.
+``fabric_rst_n``  Released on a ``fabric_clk`` edge and registered once. Resets
+                  the AHB-Lite registers and the fabric half of the
+                  handshake. A GEMV or BIST run in progress goes on with
+                  its own copy of the configuration. A command whose write
+                  has completed but which the core has not yet taken may
+                  be lost. The slave takes the address phase in the first
+                  cycle after reset.
+``trst_n``        Asynchronous. Resets the TAP and its half of the
+                  handshake. A BIST run in progress goes on.
+================  =============================================================
 
 While the reset of one side is asserted, the other side holds its half of
 every handshake idle, so a reset never replays a command.

@@ -40,22 +40,22 @@ The ports, protocols and registers are given in the interface document
 The main figures follow from the clock and the data sizes, as derived in the
 table below.
 
-=================================  ============  ==========================================
-Figure                             Value         Derivation
-=================================  ============  ==========================================
-Core clock period                  1.176 ns      850 MHz, rounded down to the picosecond
-Vector                             4,096 BF16    one partition's four 256 x 64 SRAMs hold
-                                                 one whole copy (65,536 bits)
-Activation-in beat                 16 BF16       256 bits, so 256 beats a vector
-Column beat of one partition       16 weights    4 banks x 4 BF16
-Beats a row in one partition       256           4,096 / 16
-Round                              512 cycles    rows A and B interleaved, 256 beats each
-Tile rate                          64 MAC/cycle  8 rows a round x 4,096 / 512
-Results                            4,096 FP32    ring of 2 x 256 words of 256 bits
-Result-out beat                    4 FP32        128 bits
-Vector load, partitions idle       about 516     256 stream writes, then 256 broadcast
-                                   cycles        reads of the single-port next-vector SRAM
-=================================  ============  ==========================================
+============================  ============  =========================================
+Figure                        Value         Derivation
+============================  ============  =========================================
+Core clock period             1.176 ns      850 MHz, rounded down to the picosecond
+Vector                        4,096 BF16    one partition's four 256 x 64 SRAMs hold
+                                            one whole copy (65,536 bits)
+Activation-in beat            16 BF16       256 bits, so 256 beats a vector
+Column beat of one partition  16 weights    4 banks x 4 BF16
+Beats a row in one partition  256           4,096 / 16
+Round                         512 cycles    rows A and B interleaved, 256 beats each
+Tile rate                     64 MAC/cycle  8 rows a round x 4,096 / 512
+Results                       4,096 FP32    ring of 2 x 256 words of 256 bits
+Result-out beat               4 FP32        128 bits
+Vector load, partitions idle  about 516     256 stream writes, then 256 broadcast
+                              cycles        reads of the single-port next-vector SRAM
+============================  ============  =========================================
 
 3. Units
 ========
@@ -63,45 +63,45 @@ Vector load, partitions idle       about 516     256 stream writes, then 256 bro
 The partition contains one lane group per bank and a shared reduction. Its
 units are listed below, one module a file.
 
-========================  =========================================================
-Unit                      Function
-========================  =========================================================
-``bank_input`` (x4)       bank port registers, beat acceptance, weight delay to
-                          meet the vector word
-``vector_store``          four ``sram_256x64`` wrappers, broadcast write port,
-                          vector word read once for both rows of a column beat
-``bf16_multiplier`` (x16) class decode, sign, exponent sum, 8 x 8 product
-``product_align``         largest exponent of 16 products, shift, truncate, negate
-``adder_tree``            16-input carry-save tree, Ladner-Fischer adder (fanout 3)
-``fp32_accumulator``      normalize, two interleaved FP32 accumulators, round
-``partition_control``     pair framing from the beat-expected strobe, error pulses,
-                          partial-sum output
-``memory_bist``           March C- engine for the four SRAMs
-========================  =========================================================
+=========================  =========================================================
+Unit                       Function
+=========================  =========================================================
+``bank_input`` (x4)        bank port registers, beat acceptance, weight delay to
+                           meet the vector word
+``vector_store``           four ``sram_256x64`` wrappers, broadcast write port,
+                           vector word read once for both rows of a column beat
+``bf16_multiplier`` (x16)  class decode, sign, exponent sum, 8 x 8 product
+``product_align``          largest exponent of 16 products, shift, truncate, negate
+``adder_tree``             16-input carry-save tree, Ladner-Fischer adder (fanout 3)
+``fp32_accumulator``       normalize, two interleaved FP32 accumulators, round
+``partition_control``      pair framing from the beat-expected strobe, error pulses,
+                           partial-sum output
+``memory_bist``            March C- engine for the four SRAMs
+=========================  =========================================================
 
 The top's units are listed below.
 
-========================  =========================================================
-Unit                      Function
-========================  =========================================================
-``vector_loader``         activation-in stream into the next-vector SRAM, framing,
-                          vector-ready flag
-``vector_broadcast``      next-vector SRAM to the four partitions, two registered
-                          stages across the band
-``row_sequencer``         column commands, beat-expected strobes, ring credits,
-                          pair close by count
-``result_collector``      eight partial sums a round into one ring word
-``result_streamer``       ring to the result-out stream, four results a beat
-``ahb_registers``         AHB-Lite slave on ``fabric_clk``
-``jtag_tap``              IEEE 1149.1 TAP with BYPASS, IDCODE and BIST instructions
-``command_control``       command acceptance, configuration copy, error bits
-``handshake_sender``,     four-phase command crossings into ``core_clk``
+======================  =========================================================
+Unit                    Function
+======================  =========================================================
+``vector_loader``       activation-in stream into the next-vector SRAM, framing,
+                        vector-ready flag
+``vector_broadcast``    next-vector SRAM to the four partitions, two registered
+                        stages across the band
+``row_sequencer``       column commands, beat-expected strobes, ring credits,
+                        pair close by count
+``result_collector``    eight partial sums a round into one ring word
+``result_streamer``     ring to the result-out stream, four results a beat
+``ahb_registers``       AHB-Lite slave on ``fabric_clk``
+``jtag_tap``            IEEE 1149.1 TAP with BYPASS, IDCODE and BIST instructions
+``command_control``     command acceptance, configuration copy, error bits
+``handshake_sender``,   four-phase command crossings into ``core_clk``
 ``handshake_receiver``
-``bist_controller``       March C- for the three 256 x 256 SRAMs, starts and
-                          collects all five engines
-wrappers                  ``sram_256x256``, ``sram_256x64``, ``clock_gate``,
-                          ``sync_cell``, ``reset_sync``
-========================  =========================================================
+``bist_controller``     March C- for the three 256 x 256 SRAMs, starts and
+                        collects all five engines
+wrappers                ``sram_256x256``, ``sram_256x64``, ``clock_gate``,
+                        ``sync_cell``, ``reset_sync``
+======================  =========================================================
 
 4. Pipeline and deadline
 ========================
@@ -122,13 +122,13 @@ cycle. This turns the FP32 add and round into a two-cycle loop.
 
 The three clocks are listed below. They are asynchronous to each other.
 
-==============  ========  =============  ===========  ============
-Clock           Period    Reset          Setup unc.   Hold unc.
-==============  ========  =============  ===========  ============
-``core_clk``    1.176 ns  ``core_rst_n``  35 ps        8 ps
-``fabric_clk``  2.5 ns    ``fabric_rst_n`` 75 ps       8 ps
-``tck``         20 ns     ``trst_n``      75 ps        8 ps
-==============  ========  =============  ===========  ============
+==============  ========  ======================  ==========  =========
+Clock           Period    Reset                   Setup unc.  Hold unc.
+==============  ========  ======================  ==========  =========
+``core_clk``    1.176 ns  ``core_rst_n``          35 ps       8 ps
+``fabric_clk``  2.5 ns    ``fabric_rst_n``        75 ps       8 ps
+``tck``         20 ns     ``trst_n``              75 ps       8 ps
+==============  ========  ======================  ==========  =========
 
 Every register behind ``core_rst_n`` and ``fabric_rst_n`` has a synchronous
 reset, because no ASAP7 scan flop has an asynchronous one. The TAP keeps the
@@ -137,14 +137,14 @@ that scan shift can never reset or move the TAP that controls the test.
 
 The four modes are set by case analysis as given below.
 
-=============  ================================  =============  ===============  ==============
-Mode           Clock periods                      ``test_mode``  ``scan_enable``  BIST select
-=============  ================================  =============  ===============  ==============
-``func``       1.176, 2.5 and 20 ns              0              0                0
-``shift``      10 ns core and fabric, 20 ns TCK  1              free             free
-``capture``    functional                        1              0                free
-``bist``       functional                        0              0                1
-=============  ================================  =============  ===============  ==============
+===========  ================================  =============  ===============  ===========
+Mode         Clock periods                     ``test_mode``  ``scan_enable``  BIST select
+===========  ================================  =============  ===============  ===========
+``func``     1.176, 2.5 and 20 ns              0              0                0
+``shift``    10 ns core and fabric, 20 ns TCK  1              free             free
+``capture``  functional                        1              0                free
+``bist``     functional                        0              0                1
+===========  ================================  =============  ===============  ===========
 
 ``scan_enable`` is left free in ``shift`` with an input delay on the 10 ns
 clocks, so that its own tree and the shift path of every gated register are
@@ -158,23 +158,23 @@ until synthesis sets them, with 53% standard-cell utilization in the
 partition, counted as cell area over the core area less the macros and their
 halos.
 
-====================  ===========================================================
-Item                  Placement
-====================  ===========================================================
-Die                   440 x 220 um, 2:1
-Partitions            about 98 x 98 um each, in a row along the south edge,
-                      10 um channels (12 um at most)
-Partition SRAMs       two mirrored pairs along the partition's north edge, each
-                      pair's pins facing a shared channel
-Lane groups           bank ``b``'s lanes between its south pins and its SRAM
-Top band              north, about 105 um tall, the three 256 x 256 SRAMs
-                      upright with their pins facing the top logic
-Next-vector SRAM      near the middle of the band, to balance the broadcast
-Result SRAMs          toward the west, near the result-out pins
-Pins                  bank ports on the south edge under their partitions,
-                      ``core_clk`` at the northeast corner, all others on the
-                      west edge
-====================  ===========================================================
+================  =========================================================
+Item              Placement
+================  =========================================================
+Die               440 x 220 um, 2:1
+Partitions        about 98 x 98 um each, in a row along the south edge,
+                  10 um channels (12 um at most)
+Partition SRAMs   two mirrored pairs along the partition's north edge, each
+                  pair's pins facing a shared channel
+Lane groups       bank ``b``'s lanes between its south pins and its SRAM
+Top band          north, about 105 um tall, the three 256 x 256 SRAMs
+                  upright with their pins facing the top logic
+Next-vector SRAM  near the middle of the band, to balance the broadcast
+Result SRAMs      toward the west, near the result-out pins
+Pins              bank ports on the south edge under their partitions,
+                  ``core_clk`` at the northeast corner, all others on the
+                  west edge
+================  =========================================================
 
 Partitions route to M6 and hold their grid on M1 to M6, with their supply
 pins on M6. The top routes to M7. M8 and M9 form a mesh fed from bumps on a
@@ -225,21 +225,21 @@ sections 9 to 11).
 The targets hold at SS, 0.63 V and 100 C with OCV, and hold also at FF.
 They are listed below.
 
-=============================================  ==============================
-Target                                         Limit
-=============================================  ==============================
-Setup and hold                                 closed in all four modes at
-                                               every level
-Core insertion delay                           at most 600 ps
-Core clock skew                                at most 100 ps
-SLVT cells                                     at most 28% of cells
-Hold buffers                                   at most 10% of cell area
-Scan chains                                    24, at most 1,200 flops,
-                                               within 5% at each level
-BIST                                           passes on the final netlist,
-                                               flags a stuck bit in each
-                                               macro shape
-Static IR drop at 1.25 x full-rate power       at most 3% per rail
-Sustained throughput                           at least 95% of 4 MACs a lane
-                                               a cycle
-=============================================  ==============================
+========================================  =============================
+Target                                    Limit
+========================================  =============================
+Setup and hold                            closed in all four modes at
+                                          every level
+Core insertion delay                      at most 600 ps
+Core clock skew                           at most 100 ps
+SLVT cells                                at most 28% of cells
+Hold buffers                              at most 10% of cell area
+Scan chains                               24, at most 1,200 flops,
+                                          within 5% at each level
+BIST                                      passes on the final netlist,
+                                          flags a stuck bit in each
+                                          macro shape
+Static IR drop at 1.25 x full-rate power  at most 3% per rail
+Sustained throughput                      at least 95% of 4 MACs a lane
+                                          a cycle
+========================================  =============================

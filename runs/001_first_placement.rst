@@ -24,16 +24,16 @@ planned, so ``LANES`` stays at 16. The flops come to about 3,700, also near
 the 3,800 planned. The figures from the synthesis report and the placement
 summary are given below.
 
-==========================  ==============  ===========
-Figure                      gemv_partition  gemv_tile
-==========================  ==============  ===========
-Cells after synthesis       24,536          11,324
-Cells after placement       24,153          13,734
-Cell area (um2)             3,230.7         1,788.3
-Die (um)                    100.44 x 100.44 451.44 x 226.80
-Utilization                 0.506           0.037
-SLVT share                  25.0%           14.0%
-==========================  ==============  ===========
+=====================  ===============  ===============
+Figure                 gemv_partition   gemv_tile
+=====================  ===============  ===============
+Cells after synthesis  24,536           11,324
+Cells after placement  24,153           13,734
+Cell area (um2)        3,230.7          1,788.3
+Die (um)               100.44 x 100.44  451.44 x 226.80
+Utilization            0.506            0.037
+SLVT share             25.0%            14.0%
+=====================  ===============  ===============
 
 The tile's placed cells include 1,547 port buffers. Its band is mostly
 empty, because the die is set by the row of four partitions and the
@@ -49,14 +49,14 @@ add. Utilization with that allowance is 0.566.
 Both levels meet setup at placement with margin. The worst partition paths,
 from the placement report by unit, are listed below.
 
-=====================================  ==========
-Path (start unit to end unit)          Slack (ps)
-=====================================  ==========
-``u_accumulator`` to ``u_accumulator`` +103.8
-``u_adder_tree`` to ``u_accumulator``  +152.1
-port to ``u_memory_bist``              +206.6
-port to ``u_control``                  +253.0
-=====================================  ==========
+======================================  ==========
+Path (start unit to end unit)           Slack (ps)
+======================================  ==========
+``u_accumulator`` to ``u_accumulator``  +103.8
+``u_adder_tree`` to ``u_accumulator``   +152.1
+port to ``u_memory_bist``               +206.6
+port to ``u_control``                   +253.0
+======================================  ==========
 
 The two-cycle FP32 accumulate loop is the critical path, as expected. It
 holds about 100 ps of margin for the clock tree and routing. The tile's worst

@@ -13,12 +13,12 @@ the fast corner (FF), both with 5% derates and the clock uncertainty. Slack
 before the clock tree is taken with ideal clocks, so hold there is only a
 guide. Areas count standard cells without taps, fill or macros.
 
-=====  ========  ==============  ==========  =========  ========  =========  ========  =====  ===========
-Run    Commit    Level           Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-=====  ========  ==============  ==========  =========  ========  =========  ========  =====  ===========
-1      64d0f90   gemv_partition  placement   +103.8     0         -13.5      --        --     3,230.7
-1      64d0f90   gemv_tile       placement   +266.6     0         -9.3       --        --     1,788.3
-=====  ========  ==============  ==========  =========  ========  =========  ========  =====  ===========
+===  =======  ==============  =========  ========  ========  =========  ========  ===  ==========
+Run  Commit   Level           Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  =======  ==============  =========  ========  ========  =========  ========  ===  ==========
+1    64d0f90  gemv_partition  placement  +103.8    0         -13.5      --        --   3,230.7
+1    64d0f90  gemv_tile       placement  +266.6    0         -9.3       --        --   1,788.3
+===  =======  ==============  =========  ========  ========  =========  ========  ===  ==========
 
 The records are:
 
