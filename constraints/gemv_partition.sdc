@@ -114,10 +114,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 #             to the partition's north edge (up to 250 um) and the arrival
 #             spread. 650 ps (55% of the period) is given, so the partition
 #             keeps 491 ps for pin to register or register to pin.
-#   scan_*    Tile scan port budget (half the shift period, a quarter of the
+#   scan_in   Tile scan port budget (half the shift period, a quarter of the
 #             core period at speed) plus 600 ps for the tile's port buffer and
 #             up to 450 um of route from the west edge, since the chains pass
 #             through the tile unregistered.
+#   scan_out  Leaves the exit lockup latch, which opens at the falling edge,
+#             so only the second half of the shift period is left. The tile
+#             keeps a quarter of the shift period at its port, plus the same
+#             600 ps, which leaves the partition 1.9 ns after the falling edge.
+#             Only shift mode moves data through scan_out.
 #
 # The placed tile (slow corner, ideal clocks) has these shares, worst of the
 # four partitions:
@@ -144,6 +149,7 @@ set scan_outputs [get_ports {scan_out[*]}]
 set bank_budget 520
 set tile_budget 650
 set scan_budget [expr {($::sdc_mode eq "shift" ? 0.5 : 0.25) * $core_period + 600}]
+set scan_out_budget [expr {0.25 * $core_period + 600}]
 
 # bank interface
 set_input_delay  {*}$core_arrival -max $bank_budget $bank_inputs
@@ -158,5 +164,20 @@ set_output_delay {*}$core_arrival -min 0            $tile_outputs
 # scan interface
 set_input_delay  {*}$core_arrival -max $scan_budget $scan_inputs
 set_input_delay  {*}$core_arrival -min 0            $scan_inputs
-set_output_delay {*}$core_arrival -max $scan_budget $scan_outputs
-set_output_delay {*}$core_arrival -min 0            $scan_outputs
+set_output_delay {*}$core_arrival -max $scan_out_budget $scan_outputs
+set_output_delay {*}$core_arrival -min 0                $scan_outputs
+
+switch $::sdc_mode {
+    func    -
+    capture -
+    bist    {
+        # scan_out carries chain data only while shifting, never in this mode
+        set_false_path -to $scan_outputs
+    }
+    flow    {
+        # scan_out is read by the tester within a 10 ns shift cycle
+        set_multicycle_path -setup 8 -to $scan_outputs
+        # hold of the relaxed scan_out paths stays at the launching edge
+        set_multicycle_path -hold 7 -to $scan_outputs
+    }
+}

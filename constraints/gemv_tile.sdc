@@ -146,14 +146,32 @@ set_output_delay {*}$tck_arrival -max 8000 [get_ports tdo]
 set_output_delay {*}$tck_arrival -min 0    [get_ports tdo]
 
 # scan, half the shift period and a quarter of the core period at speed,
-# because the partitions' chains cross the tile unregistered
-set scan_inputs  [get_ports {scan_in[*] scan_enable test_mode}]
-set scan_outputs [get_ports {scan_out[*]}]
-set scan_budget  [expr {($::sdc_mode eq "shift" ? 0.5 : 0.25) * $core_period}]
-set_input_delay  {*}$core_arrival -max $scan_budget $scan_inputs
-set_input_delay  {*}$core_arrival -min 0            $scan_inputs
-set_output_delay {*}$core_arrival -max $scan_budget $scan_outputs
-set_output_delay {*}$core_arrival -min 0            $scan_outputs
+# because the partitions' chains cross the tile unregistered. Outputs keep a
+# quarter of the period, since the partitions' chains leave on a lockup
+# latch that opens at the falling edge.
+set scan_inputs     [get_ports {scan_in[*] scan_enable test_mode}]
+set scan_outputs    [get_ports {scan_out[*]}]
+set scan_budget     [expr {($::sdc_mode eq "shift" ? 0.5 : 0.25) * $core_period}]
+set scan_out_budget [expr {0.25 * $core_period}]
+set_input_delay  {*}$core_arrival -max $scan_budget     $scan_inputs
+set_input_delay  {*}$core_arrival -min 0                $scan_inputs
+set_output_delay {*}$core_arrival -max $scan_out_budget $scan_outputs
+set_output_delay {*}$core_arrival -min 0                $scan_outputs
+
+switch $::sdc_mode {
+    func    -
+    capture -
+    bist    {
+        # scan_out carries chain data only while shifting, never in this mode
+        set_false_path -to $scan_outputs
+    }
+    flow    {
+        # scan_out is read by the tester within a 10 ns shift cycle
+        set_multicycle_path -setup 8 -to $scan_outputs
+        # hold of the relaxed scan_out paths stays at the launching edge
+        set_multicycle_path -hold 7 -to $scan_outputs
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 55,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition0",
     "plusargs": [

@@ -82,7 +82,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 55,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

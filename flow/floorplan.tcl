@@ -162,7 +162,9 @@ if {$design eq "gemv_partition"} {
 
     set core_x0 $core_margin
     set core_x1 [expr {$core_margin + $core_w}]
-    set sram_y  [expr {$core_margin + [snap_down [expr {$core_h - $sram_h}] $row_h]}]
+    # The SRAM's M4 pins lie 0.06 um above its origin, so the origin goes on
+    # the M4 track pitch: the router cannot reach a pin between two tracks.
+    set sram_y  [snap_down [expr {$core_margin + [snap_down [expr {$core_h - $sram_h}] $row_h]}] 0.048]
     set west_x [snap_up $core_x0 0.048]
     set east_x [snap_down [expr {$core_x1 - $sram_w}] 0.048]
     set sram_x [dict create \
@@ -333,5 +335,13 @@ foreach bterm [$block getBTerms] {
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+if {$scan_insertion} {
+    source $::env(FLOW_DIR)/scan_replace.tcl
+}
 
 write_db $::env(OUTPUT)

@@ -94,7 +94,8 @@ PARTITION_ENV = DESIGN=gemv_partition SETTINGS=$(FLOW_DIR)/gemv_partition/settin
 PARTITION_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_64).lib
 
 $(PARTITION_BUILD)/stamps/floorplan: $(PARTITION_BUILD)/synth/gemv_partition.v FORCE
-	$(call stamp,$(PARTITION_BUILD)/synth/gemv_partition.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_partition/settings.tcl)
+	$(call stamp,$(PARTITION_BUILD)/synth/gemv_partition.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl \
+	    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_partition/settings.tcl)
 
 $(PARTITION_BUILD)/floorplan.odb: $(PARTITION_BUILD)/stamps/floorplan
 	$(call openroad_stage,$(PARTITION_BUILD),floorplan,$(PARTITION_ENV) NETLIST=$(PARTITION_BUILD)/synth/gemv_partition.v \
@@ -107,11 +108,12 @@ $(PARTITION_BUILD)/power_grid.odb: $(PARTITION_BUILD)/stamps/power_grid
 	$(call openroad_stage,$(PARTITION_BUILD),power_grid,$(PARTITION_ENV) INPUT=$(PARTITION_BUILD)/floorplan.odb OUTPUT=$@,power_grid)
 
 $(PARTITION_BUILD)/stamps/place: $(PARTITION_BUILD)/power_grid.odb FORCE
-	$(call stamp,$(PARTITION_BUILD)/power_grid.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/libraries.tcl \
-	    $(FLOW_DIR)/gemv_partition/settings.tcl $(PROJECT_DIR)/constraints/gemv_partition.sdc)
+	$(call stamp,$(PARTITION_BUILD)/power_grid.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_partition/settings.tcl $(PROJECT_DIR)/constraints/gemv_partition.sdc)
 
 $(PARTITION_BUILD)/placed.odb: $(PARTITION_BUILD)/stamps/place
 	$(call openroad_stage,$(PARTITION_BUILD),place,$(PARTITION_ENV) INPUT=$(PARTITION_BUILD)/power_grid.odb OUTPUT=$@ \
+	    SCAN_CHAIN_FILE=$(PARTITION_BUILD)/scan_chains.txt \
 	    MACRO_LIBS_SLOW=$(PARTITION_SRAM_LIB) MACRO_LIBS_FAST=$(PARTITION_SRAM_LIB),place)
 
 $(PARTITION_BUILD)/stamps/report: $(PARTITION_BUILD)/placed.odb FORCE
@@ -138,6 +140,98 @@ $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib: $(PARTITION_BUILD)/stamps/a
 
 $(PARTITION_BUILD)/abstract/gemv_partition.lef: $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib
 
+# ----------------------------------------------------------------------------
+# Partition: clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+PARTITION_CLOSURE = $(FLOW_DIR)/gemv_partition/closure.tcl
+PARTITION_FINAL   = $(PARTITION_BUILD)/final/gemv_partition
+PARTITION_TIMING  = $(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE) \
+    MACRO_LIBS_SLOW=$(PARTITION_SRAM_LIB) MACRO_LIBS_FAST=$(PARTITION_SRAM_LIB)
+PARTITION_STAGE_INPUTS = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_partition/settings.tcl $(PARTITION_CLOSURE) \
+    $(PROJECT_DIR)/constraints/gemv_partition.sdc
+
+$(PARTITION_BUILD)/stamps/clock_tree: $(PARTITION_BUILD)/placed.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/placed.odb $(FLOW_DIR)/clock_tree.tcl $(PARTITION_STAGE_INPUTS))
+
+$(PARTITION_BUILD)/clock_tree.odb: $(PARTITION_BUILD)/stamps/clock_tree
+	$(call openroad_stage,$(PARTITION_BUILD),clock_tree,$(PARTITION_TIMING) INPUT=$(PARTITION_BUILD)/placed.odb OUTPUT=$@,clock_tree)
+
+$(PARTITION_BUILD)/stamps/global_route: $(PARTITION_BUILD)/clock_tree.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/clock_tree.odb $(FLOW_DIR)/global_route.tcl $(PARTITION_STAGE_INPUTS))
+
+$(PARTITION_BUILD)/global_route.odb: $(PARTITION_BUILD)/stamps/global_route
+	$(call openroad_stage,$(PARTITION_BUILD),global_route,$(PARTITION_TIMING) INPUT=$(PARTITION_BUILD)/clock_tree.odb OUTPUT=$@ \
+	    REPORTS=$(PARTITION_BUILD)/reports/global_route,global_route)
+	@grep -A11 'Final congestion report' $(PARTITION_BUILD)/logs/global_route.log \
+	    > $(PARTITION_BUILD)/reports/global_route/overflow.txt
+	@grep '^Total' $(PARTITION_BUILD)/reports/global_route/overflow.txt | tail -n 1
+
+$(PARTITION_BUILD)/stamps/detail_route: $(PARTITION_BUILD)/global_route.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/gemv_partition/settings.tcl \
+	    $(PARTITION_CLOSURE))
+
+$(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/stamps/detail_route
+	$(call openroad_stage,$(PARTITION_BUILD),detail_route,$(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE) \
+	    INPUT=$(PARTITION_BUILD)/global_route.odb OUTPUT=$@ REPORTS=$(PARTITION_BUILD)/reports/detail_route,detail_route)
+
+$(PARTITION_BUILD)/stamps/finish: $(PARTITION_BUILD)/routed.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/routed.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gemv_partition/settings.tcl $(PARTITION_CLOSURE))
+
+$(PARTITION_FINAL).odb: $(PARTITION_BUILD)/stamps/finish
+	$(call openroad_stage,$(PARTITION_BUILD),finish,$(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE) \
+	    INPUT=$(PARTITION_BUILD)/routed.odb FINAL=$(PARTITION_FINAL),finish)
+
+$(PARTITION_FINAL).def $(PARTITION_FINAL).spef: $(PARTITION_FINAL).odb
+
+# GDS: the DEF merged with the cells' GDS. The fakeram macros have no GDS and
+# stay empty cells.
+PARTITION_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(SRAM_64).lef
+PARTITION_CELL_GDS  = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(PARTITION_FINAL).gds: $(PARTITION_FINAL).def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(PARTITION_BUILD)/final/klayout.lyt --lef-files $(PARTITION_CELL_LEFS) \
+	    --reference-dir $(PARTITION_BUILD)/final > $(PARTITION_BUILD)/logs/gds.log 2>&1
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gemv_partition -rd in_def=$< \
+	    -rd in_files="$(PARTITION_CELL_GDS)" -rd seal_file="" -rd out_file=$(PARTITION_FINAL)_merge.gds \
+	    -rd tech_file=$(PARTITION_BUILD)/final/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(PARTITION_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(PARTITION_BUILD)/logs/gds.log; exit 1; }; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(PARTITION_BUILD)/logs/gds.time
+	mv -f $(PARTITION_FINAL)_merge.gds $@
+
+# Stage reports: area, Vt mix, clock latencies, hold buffers and slack
+define partition_report
+$(PARTITION_BUILD)/stamps/report_$(1): $(2) FORCE
+	$$(call stamp,$(2) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/gemv_partition/settings.tcl \
+	    $(PROJECT_DIR)/constraints/gemv_partition.sdc,$(3))
+
+$(PARTITION_BUILD)/reports/$(1)/summary.txt: $(PARTITION_BUILD)/stamps/report_$(1)
+	$$(call openroad_stage,$(PARTITION_BUILD),report,$(PARTITION_ENV) INPUT=$(2) REPORTS=$(PARTITION_BUILD)/reports/$(1) \
+	    MACRO_LIBS_SLOW=$(PARTITION_SRAM_LIB) MACRO_LIBS_FAST=$(PARTITION_SRAM_LIB) $(3),report_$(1))
+	@cat $$@
+endef
+
+$(eval $(call partition_report,clock_tree,$(PARTITION_BUILD)/clock_tree.odb,CLOCK_TREE=1))
+$(eval $(call partition_report,global_route,$(PARTITION_BUILD)/global_route.odb,PARASITICS=global_routing))
+$(eval $(call partition_report,final,$(PARTITION_FINAL).odb,PARASITICS=$(PARTITION_FINAL).spef))
+
+# Timing views of the routed partition, one corner a session, on its
+# extracted parasitics
+$(PARTITION_BUILD)/stamps/views: $(PARTITION_FINAL).odb FORCE
+	$(call stamp,$(PARTITION_FINAL).odb $(PARTITION_FINAL).spef $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/libraries.tcl \
+	    $(PROJECT_DIR)/constraints/gemv_partition.sdc)
+
+$(PARTITION_FINAL)_slow.lib: $(PARTITION_BUILD)/stamps/views
+	$(call openroad_stage,$(PARTITION_BUILD),abstract,$(PARTITION_ENV) CORNER=slow INPUT=$(PARTITION_FINAL).odb \
+	    SPEF=$(PARTITION_FINAL).spef MACRO_LIBS=$(PARTITION_SRAM_LIB) OUTPUT_LIB=$@ OUTPUT_LEF=$(PARTITION_FINAL).lef,views_slow)
+	$(call openroad_stage,$(PARTITION_BUILD),abstract,$(PARTITION_ENV) CORNER=fast INPUT=$(PARTITION_FINAL).odb \
+	    SPEF=$(PARTITION_FINAL).spef MACRO_LIBS=$(PARTITION_SRAM_LIB) OUTPUT_LIB=$(PARTITION_FINAL)_fast.lib OUTPUT_LEF=,views_fast)
+	$(call openroad_stage,$(PARTITION_BUILD),abstract,$(PARTITION_ENV) CORNER=typical INPUT=$(PARTITION_FINAL).odb \
+	    SPEF=$(PARTITION_FINAL).spef MACRO_LIBS=$(PARTITION_SRAM_LIB) OUTPUT_LIB=$(PARTITION_FINAL)_typical.lib OUTPUT_LEF=,views_typical)
+
 # ============================================================================
 # Tile
 # ============================================================================
@@ -151,7 +245,7 @@ TILE_LIBS     = MACRO_LIBS_SLOW="$(TILE_SRAM_LIB) $(PARTITION_BUILD)/abstract/ge
 
 $(TILE_BUILD)/stamps/floorplan: $(TILE_BUILD)/synth/gemv_tile.v $(PARTITION_BUILD)/abstract/gemv_partition.lef FORCE
 	$(call stamp,$(TILE_BUILD)/synth/gemv_tile.v $(PARTITION_BUILD)/abstract/gemv_partition.lef $(FLOW_DIR)/floorplan.tcl \
-	    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl)
+	    $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl)
 
 $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/stamps/floorplan
 	$(call openroad_stage,$(TILE_BUILD),floorplan,$(TILE_ENV) NETLIST=$(TILE_BUILD)/synth/gemv_tile.v MACRO_LEFS="$(TILE_LEFS)" OUTPUT=$@,floorplan)
@@ -164,11 +258,12 @@ $(TILE_BUILD)/power_grid.odb: $(TILE_BUILD)/stamps/power_grid
 
 $(TILE_BUILD)/stamps/place: $(TILE_BUILD)/power_grid.odb $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib FORCE
 	$(call stamp,$(TILE_BUILD)/power_grid.odb $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib \
-	    $(PARTITION_BUILD)/abstract/gemv_partition_fast.lib $(FLOW_DIR)/place.tcl \
+	    $(PARTITION_BUILD)/abstract/gemv_partition_fast.lib $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
 	    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl $(PROJECT_DIR)/constraints/gemv_tile.sdc)
 
 $(TILE_BUILD)/placed.odb: $(TILE_BUILD)/stamps/place
-	$(call openroad_stage,$(TILE_BUILD),place,$(TILE_ENV) INPUT=$(TILE_BUILD)/power_grid.odb OUTPUT=$@ $(TILE_LIBS),place)
+	$(call openroad_stage,$(TILE_BUILD),place,$(TILE_ENV) INPUT=$(TILE_BUILD)/power_grid.odb OUTPUT=$@ $(TILE_LIBS) \
+	    SCAN_CHAIN_FILE=$(TILE_BUILD)/scan_chains.txt SCAN_PARTITION_CHAINS=$(PARTITION_BUILD)/scan_chains.txt,place)
 
 $(TILE_BUILD)/stamps/report: $(TILE_BUILD)/placed.odb FORCE
 	$(call stamp,$(TILE_BUILD)/placed.odb $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib \
@@ -186,10 +281,19 @@ $(TILE_BUILD)/reports/summary.txt: $(TILE_BUILD)/stamps/report
 %/placed.png: %/placed.odb
 	INPUT=$< OUTPUT=$@ WIDTH=1600 $(OPENROAD) -python -exit $(FLOW_DIR)/image.py > $(dir $@)logs/image.log 2>&1
 
+$(PARTITION_FINAL).png: $(PARTITION_FINAL).odb
+	INPUT=$< OUTPUT=$@ WIDTH=1600 ROUTES=1 $(OPENROAD) -python -exit $(FLOW_DIR)/image.py > $(PARTITION_BUILD)/logs/image_final.log 2>&1
+
 define check_level
 	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) INPUT=$(BUILD_DIR)/$(1)/placed.odb \
 	    SETTINGS=$(FLOW_DIR)/$(1)/settings.tcl CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	    $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+endef
+
+# Scan chains traced through a placed level against its chain file
+define check_chains
+	env INPUT=$(BUILD_DIR)/$(1)/placed.odb SCAN_CHAIN_FILE=$(BUILD_DIR)/$(1)/scan_chains.txt \
+	    $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/check_chains.tcl
 endef
 
 # ============================================================================
@@ -197,12 +301,21 @@ endef
 # ============================================================================
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition
+.PHONY: clock-tree-partition route-partition final-partition views-partition check-chains-partition
 .PHONY: synth-tile floorplan-tile place-tile images check-floorplan
 
 synth-partition:     $(PARTITION_BUILD)/synth/gemv_partition.v
 floorplan-partition: $(PARTITION_BUILD)/power_grid.odb
 place-partition:     $(PARTITION_BUILD)/placed.odb $(PARTITION_BUILD)/reports/summary.txt $(PARTITION_BUILD)/placed.png
 abstract-partition:  $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib
+
+clock-tree-partition: $(PARTITION_BUILD)/clock_tree.odb $(PARTITION_BUILD)/reports/clock_tree/summary.txt
+route-partition:     $(PARTITION_BUILD)/routed.odb $(PARTITION_BUILD)/reports/global_route/summary.txt
+final-partition:     $(PARTITION_FINAL).gds $(PARTITION_BUILD)/reports/final/summary.txt $(PARTITION_FINAL).png
+views-partition:     $(PARTITION_FINAL)_slow.lib
+
+check-chains-partition: $(PARTITION_BUILD)/placed.odb
+	$(call check_chains,gemv_partition)
 
 synth-tile:          $(TILE_BUILD)/synth/gemv_tile.v
 floorplan-tile:      $(TILE_BUILD)/power_grid.odb
@@ -213,3 +326,4 @@ images: $(PARTITION_BUILD)/placed.png $(TILE_BUILD)/placed.png
 check-floorplan: $(PARTITION_BUILD)/placed.odb $(TILE_BUILD)/placed.odb
 	$(call check_level,gemv_partition)
 	$(call check_level,gemv_tile)
+	$(call check_chains,gemv_partition)

@@ -1,6 +1,6 @@
 # ============================================================================
 # image.py
-# PNG picture of a placed level (openroad -python)
+# PNG picture of a placed or routed level
 # ============================================================================
 
 import os
@@ -88,6 +88,35 @@ for inst in macros:
     kind = "partition" if inst.getMaster().getName().startswith("gemv_") else "macro"
     fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS[kind])
     frame(box, COLORS["frame"])
+
+# ----------------------------------------------------------------------------
+# Signal routes (ROUTES=1)
+# ----------------------------------------------------------------------------
+
+ROUTE_COLORS = {
+    "M2": (150, 210, 150),
+    "M3": (120, 170, 230),
+    "M4": (230, 170, 90),
+    "M5": (60, 90, 230),
+    "M6": (220, 60, 60),
+}
+
+if os.environ.get("ROUTES") == "1":
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        segment = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                shape = segment.shape
+                if shape.isVia():
+                    continue
+                color = ROUTE_COLORS.get(shape.getTechLayer().getName())
+                if color:
+                    fill(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), color)
 
 # ----------------------------------------------------------------------------
 # Macro pins and ports

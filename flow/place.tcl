@@ -16,7 +16,7 @@ source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -26,6 +26,14 @@ buffer_ports -inputs -outputs
 set placement_options [list -density $place_density -timing_driven -pad_left 1 -pad_right 1]
 if {$routability_driven} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+if {$scan_insertion} {
+    source $::env(FLOW_DIR)/scan_stitch.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -10,9 +10,27 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT)
 read_timing_views [dict create slow $::env(MACRO_LIBS_SLOW) fast $::env(MACRO_LIBS_FAST)]
 set ::sdc_mode flow
-read_sdc $::env(SDC)
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+set ::clock_tree_built [expr {$parasitics ne "placement" || [info exists ::env(CLOCK_TREE)]}]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_wire_rc -clock -layer M5
+}
+
+# Parasitics come before the SDC, whose port budgets count from the
+# registers' mean clock arrival
+switch $parasitics {
+    placement      { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default {
+        read_spef -corner slow $parasitics
+        read_spef -corner fast $parasitics
+    }
+}
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # The unit of a pin is its instance's hierarchy, without generate indices, so
 # the sixteen lanes of a partition count as one unit.
@@ -90,6 +108,27 @@ proc write_placement_reports {folder} {
     # Timing, slow corner for setup, fast corner for hold
     # ------------------------------------------------------------------------
 
+    # ------------------------------------------------------------------------
+    # Clock tree: register latencies at the slow corner, hold buffers
+    # ------------------------------------------------------------------------
+
+    set latencies {}
+    if {$::clock_tree_built} {
+        dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+            dict for {pin corners} $pins {
+                if {[dict exists $corners slow]} { lappend latencies [expr {[dict get $corners slow] * 1e12}] }
+            }
+        }
+    }
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [$block getInsts] {
+        if {![string match hold* [lindex [split [$inst getName] /] end]]} continue
+        set master [$inst getMaster]
+        set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / $um2}]
+        incr hold_count
+    }
+
     set wns      [slack_of_scene slow max]
     set tns      [tns_of_scene slow max]
     set hold     [slack_of_scene fast min]
@@ -110,6 +149,16 @@ proc write_placement_reports {folder} {
     dict for {tag count} $vt_count {
         puts $summary [format "%-24s %d (%.1f%%)" vt_$tag $count [expr {100.0 * $count / max($cells, 1)}]]
     }
+    if {[llength $latencies]} {
+        set insertion_max [tcl::mathfunc::max {*}$latencies]
+        set insertion_min [tcl::mathfunc::min {*}$latencies]
+        set insertion_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        puts $summary [format "%-24s %.1f" insertion_max_ps $insertion_max]
+        puts $summary [format "%-24s %.1f" insertion_mean_ps $insertion_mean]
+        puts $summary [format "%-24s %.1f" skew_ps [expr {$insertion_max - $insertion_min}]]
+    }
+    puts $summary [format "%-24s %d" hold_buffers $hold_count]
+    puts $summary [format "%-24s %.1f (%.1f%%)" hold_buffer_area_um2 $hold_area [expr {100.0 * $hold_area / max($cell_area, 1.0)}]]
     puts $summary [format "%-24s %.1f" setup_wns_ps $wns]
     puts $summary [format "%-24s %.1f" setup_tns_ps $tns]
     puts $summary [format "%-24s %.1f" hold_wns_ps $hold]
@@ -152,6 +201,10 @@ proc write_placement_reports {folder} {
     report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
         -format full_clock_expanded -digits 1 > $folder/hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
+    if {$::clock_tree_built} {
+        report_clock_skew > $folder/clock_skew.rpt
+        report_clock_skew -hold > $folder/clock_skew_hold.rpt
+    }
 
     puts "reports: [$block getName] cells $cells, utilization [format %.3f $utilization], setup WNS [format %.1f $wns] ps TNS [format %.1f $tns] ps, hold WNS [format %.1f $hold] ps"
 }

@@ -95,6 +95,7 @@ set cells {}
 set taps 0
 set unplaced 0
 set slvt 0
+set scan_flops 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -107,6 +108,7 @@ foreach inst [$block getInsts] {
         lappend cells $inst
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+        if {[string match SDFH* [$master getName]]} { incr scan_flops }
     }
 }
 check placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
@@ -128,13 +130,16 @@ foreach inst $macros {
     dict set halo_of [$inst getName] [list $x0 $y0 $x1 $y1]
 }
 set free [expr {[um [$core dx]] * [um [$core dy]] - $keepout}]
+# scan growth is only added while no scan flop is in
 set measured  [expr {$cell_area / $free}]
-set with_scan [expr {$measured * (1 + $scan_growth)}]
+set growth    [expr {$scan_flops ? 0.0 : $scan_growth}]
+set with_scan [expr {$measured * (1 + $growth)}]
 if {$design eq "gemv_partition"} {
     check utilization [expr {abs($measured - $utilization) <= $utilization_margin}] \
         [format "%.3f of the free core (target %.2f, within %.2f)" $measured $utilization $utilization_margin]
 }
-check utilization_with_scan [expr {$with_scan <= $legal_limit}] [format "%.3f with %.0f%% for scan (limit %.2f)" $with_scan [expr {100 * $scan_growth}] $legal_limit]
+set scan_note [expr {$scan_flops ? "$scan_flops scan flops in" : [format "%.0f%% for scan" [expr {100 * $scan_growth}]]}]
+check utilization_with_scan [expr {$with_scan <= $legal_limit}] [format "%.3f with %s (limit %.2f)" $with_scan $scan_note $legal_limit]
 
 # no cell inside a keep-out
 set intruders 0

@@ -51,3 +51,15 @@ sdc  = ["constraints/gemv_partition.sdc"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/sram_fault_package.sv", "tb/fakeram_256x64.sv"]
+
+# scan, added after placement; the RTL ties the scan outputs low
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches at the scan chain exits"

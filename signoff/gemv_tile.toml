@@ -57,3 +57,11 @@ model = ["tb/sram_fault_package.sv", "tb/fakeram7_256x256.sv"]
 name = "gemv_partition"
 lef  = "build/gemv_partition/abstract/gemv_partition.lef"
 lib  = { slow = "build/gemv_partition/abstract/gemv_partition_slow.lib", typical = "build/gemv_partition/abstract/gemv_partition_typical.lib", fast = "build/gemv_partition/abstract/gemv_partition_fast.lib" }
+
+# scan, added after placement; the RTL ties the scan outputs low
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added after global placement"
+

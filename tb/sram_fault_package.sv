@@ -11,8 +11,8 @@ package sram_fault_package;
   localparam int SHAPE_256X256 = 2;
 
   // Every instance of the selected shape reads the bit at this address as
-  // value, whatever was written. The testbench sets these, and no other run
-  // leaves the shape off SHAPE_NONE.
+  // value, whatever was written. Only the BIST runs of the testbench select
+  // a shape, and only while their BIST runs.
   int         fault_shape   = SHAPE_NONE;
   logic [7:0] fault_address = 8'd0;
   int         fault_bit     = 0;

@@ -47,3 +47,9 @@ set repair_iterations  3
 set routability_driven 1
 set slvt_limit         0.25
 set slvt_thresholds    {300 200 120 80 50}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_insertion     1
