@@ -11,15 +11,21 @@ Every run that decided something is listed below, with the commit that it
 built and its record. Setup slack is at the slow corner (SS) and hold slack at
 the fast corner (FF), both with 5% derates and the clock uncertainty. Slack
 before the clock tree is taken with ideal clocks, so hold there is only a
-guide. Areas count standard cells without taps, fill or macros.
+guide. Areas count standard cells without taps, fill or macros. DRC is the
+detailed router's own count until the sign-off deck has run on the GDS.
 
-===  =======  ==============  =========  ========  ========  =========  ========  ===  ==========
-Run  Commit   Level           Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-===  =======  ==============  =========  ========  ========  =========  ========  ===  ==========
-1    64d0f90  gemv_partition  placement  +103.8    0         -13.5      --        --   3,230.7
-1    64d0f90  gemv_tile       placement  +266.6    0         -9.3       --        --   1,788.3
-===  =======  ==============  =========  ========  ========  =========  ========  ===  ==========
+===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
+Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
+1    64d0f90  gemv_partition  placement     +103.8    0         -13.5      --        --   3,230.7
+1    64d0f90  gemv_tile       placement     +266.6    0         -9.3       --        --   1,788.3
+2    e59e8ff  gemv_partition  placement     +102.7    0         -9.5       --        --   3,512
+2    e59e8ff  gemv_partition  clock tree    +23.2     0         +8.4       --        --   3,840
+2    e59e8ff  gemv_partition  global route  +20.7     0         +10.0      0         --   3,843
+2    e59e8ff  gemv_partition  routed        +25.5     0         +5.6       0         0    3,843
+===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 The records are:
 
 * run 1: ``001_first_placement.rst``
+* run 2: ``002_partition_routed.rst``
