@@ -24,7 +24,7 @@ complete at full size. The partition is routed to GDS with scan, and meets
 setup and hold on extracted parasitics in the flow's own timing. The tile is
 placed on the partition's placed abstract, without scan, clock tree or
 routing. The `signoff` command has not yet run on a routed layout. Items
-that are not met yet are listed in `signoff/pending` and below.
+that are not met yet are listed below.
 
 The table below gives each target against the latest measurement, with the
 run that made it. Runs are recorded in `runs/` (run 2 is commit e59e8ff).
@@ -44,11 +44,11 @@ run that made it. Runs are recorded in `runs/` (run 2 is commit e59e8ff).
 | Scan chains | 24, at most 1,200 flops, within 5% | partition 5 x 743/744; tile not stitched | run 2, open |
 | BIST on the final netlist | passes, flags a stuck bit per shape | passes on RTL only | open |
 | Static IR drop at 1.25 x power | at most 3% | not measured | open |
-| Mutants | 85% of 30, 70% of 20 | 80% and 80% | landing checks, open |
+| Mutants | 85% of 30, 70% of 20 | 86.7% and 80% | landing checks, commit e59e8ff |
 
 Open work, in order: the tile's scan, clock trunk, routing and GDS on the
 routed partition's views; a full `signoff run` of both levels; flat timing,
-clock and BIST checks on the final netlists; mutants to 85%; RTL freeze.
+clock and BIST checks on the final netlists; coverage; RTL freeze.
 
 ## Required tools
 
