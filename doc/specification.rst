@@ -203,6 +203,13 @@ therefore shared as 0.5% for the partition and 1.9% for the top, together
 Liberty figure. At the top each partition counts with the power of its own
 run.
 
+The partition's grid holds M1 and M2 rails under every row, M5 straps at a
+2.7 um pitch and M6 straps at 5.4 um, and its M6 straps are its supply pins.
+The tile adds M5 and M6 at 5.4 um, M7 at 10.8 um, and an M8 and M9 mesh at
+the 50 um bump pitch, with VSS under the bumps at 25 + 50i um and VDD
+offset by 25 um in both directions. Each bump is given to the IR analysis as
+feed points along 15 um of its M9 strap, the width of its pad.
+
 9. Test
 =======
 
@@ -213,6 +220,12 @@ budgets of 5,700 in each partition and 4,560 at the top. A lockup latch
 (``DLLx1``) sits at the exit of each partition chain and wherever a top chain
 changes clock domain. Clock gates are ``ICGx1`` cells behind ``clock_gate``,
 with the test enable driven by ``scan_enable``.
+
+The TAP's registers stay out of the chains. They are clocked by ``tck`` and
+cleared by the asynchronous ``trst_n`` that IEEE 1149.1 requires, and no
+ASAP7 scan flop has an asynchronous reset. The TAP must also keep its
+instruction while the tester shifts the chains, so its 114 registers are not
+scanned.
 
 Memory BIST runs March C- at 850 MHz on all 19 SRAMs in parallel, with one
 engine in each partition and one at the top. It takes about 2,600 cycles and

@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: [dict size $sram_clocks] SRAM clock pins taken off"
 
+# Hardened blocks get the designed trunk instead of the tree builder's macro
+# tree
+if {$clock_trunk} {
+    source $::env(FLOW_DIR)/clock_trunk.tcl
+    trunk_take_off_blocks
+}
+
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
@@ -66,6 +73,11 @@ set_dont_use {*_ASAP7_75t_SL}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+if {$clock_trunk} {
+    trunk_build core_clk
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock taps
@@ -146,7 +158,7 @@ dict for {sram old_net} $sram_clocks {
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
-    set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+    set tap_net [odb::dbNet_create $block "sram_clock_tap_${index}_clock"]
     $tap_net setSigType CLOCK
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED

@@ -272,7 +272,9 @@ if {$design eq "gemv_partition"} {
     }
     puts "floorplan: next-vector SRAM [$next_vector getName], result SRAMs [lmap r $results {$r getName}]"
 
-    set sram_y [expr {$core_margin + [snap_down [expr {$die_h - 2 * $core_margin - $sram_h}] $row_h]}]
+    # On the M4 track pitch, as in the partition, so that the router reaches
+    # every pin
+    set sram_y [snap_down [expr {$core_margin + [snap_down [expr {$die_h - 2 * $core_margin - $sram_h}] $row_h]}] 0.048]
     set x [expr {$core_margin + $result_offset}]
     foreach inst $results {
         place_macro -macro_name [$inst getName] -location [list [snap_down $x 0.048] $sram_y] -orientation R0 -exact

@@ -16,7 +16,19 @@ FLOW_THREADS ?= 4
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PARTITION_BUILD := $(BUILD_DIR)/gemv_partition
+TILE_SYNTH      := $(BUILD_DIR)/gemv_tile
+
+# The tile is built on the routed partition's views (final), or on the placed
+# partition's abstract (abstract), which lets it be placed before the
+# partition is routed. Each has a folder of its own.
+PARTITION_VIEWS ?= final
+ifeq ($(PARTITION_VIEWS),final)
 TILE_BUILD      := $(BUILD_DIR)/gemv_tile
+else ifeq ($(PARTITION_VIEWS),abstract)
+TILE_BUILD      := $(BUILD_DIR)/gemv_tile_early
+else
+$(error PARTITION_VIEWS must be final or abstract)
+endif
 SRAM_64         := fakeram_256x64
 SRAM_256        := fakeram7_256x256
 
@@ -83,7 +95,7 @@ $(1)/synth/$(2).v: $(1)/stamps/synth
 endef
 
 $(eval $(call synthesis,$(PARTITION_BUILD),gemv_partition,$(PARTITION_RTL)))
-$(eval $(call synthesis,$(TILE_BUILD),gemv_tile,$(TILE_RTL)))
+$(eval $(call synthesis,$(TILE_SYNTH),gemv_tile,$(TILE_RTL)))
 
 # ============================================================================
 # Partition
@@ -140,9 +152,87 @@ $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib: $(PARTITION_BUILD)/stamps/a
 
 $(PARTITION_BUILD)/abstract/gemv_partition.lef: $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib
 
-# ----------------------------------------------------------------------------
-# Partition: clock tree, routing and final views
-# ----------------------------------------------------------------------------
+# ============================================================================
+# Clock tree, routing and final views (either level)
+# ============================================================================
+# Arguments: level folder, design, stage environment, timing environment,
+# inputs of every stage, cell LEFs of the GDS, GDS files of the GDS.
+
+define backend
+$(1)/stamps/clock_tree: $(1)/placed.odb FORCE
+	$$(call stamp,$(1)/placed.odb $(FLOW_DIR)/clock_tree.tcl $(5))
+
+$(1)/clock_tree.odb: $(1)/stamps/clock_tree
+	$$(call openroad_stage,$(1),clock_tree,$(4) INPUT=$(1)/placed.odb OUTPUT=$$@,clock_tree)
+
+$(1)/stamps/global_route: $(1)/clock_tree.odb FORCE
+	$$(call stamp,$(1)/clock_tree.odb $(FLOW_DIR)/global_route.tcl $(5))
+
+$(1)/global_route.odb: $(1)/stamps/global_route
+	$$(call openroad_stage,$(1),global_route,$(4) INPUT=$(1)/clock_tree.odb OUTPUT=$$@ \
+	    REPORTS=$(1)/reports/global_route,global_route)
+	@grep -A11 'Final congestion report' $(1)/logs/global_route.log > $(1)/reports/global_route/overflow.txt
+	@grep '^Total' $(1)/reports/global_route/overflow.txt | tail -n 1
+
+$(1)/stamps/detail_route: $(1)/global_route.odb FORCE
+	$$(call stamp,$(1)/global_route.odb $(FLOW_DIR)/detail_route.tcl $(5))
+
+$(1)/routed.odb: $(1)/stamps/detail_route
+	$$(call openroad_stage,$(1),detail_route,$(3) INPUT=$(1)/global_route.odb OUTPUT=$$@ \
+	    REPORTS=$(1)/reports/detail_route,detail_route)
+
+$(1)/stamps/finish: $(1)/routed.odb FORCE
+	$$(call stamp,$(1)/routed.odb $(FLOW_DIR)/finish.tcl $(5))
+
+$(1)/final/$(2).odb: $(1)/stamps/finish
+	$$(call openroad_stage,$(1),finish,$(3) INPUT=$(1)/routed.odb FINAL=$(1)/final/$(2),finish)
+
+$(1)/final/$(2).def $(1)/final/$(2).spef $(1)/final/$(2).v: $(1)/final/$(2).odb
+
+# GDS: the DEF merged with the cells' GDS. The fakeram macros have no GDS and
+# stay empty cells.
+$(1)/final/$(2).gds: $(1)/final/$(2).def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(1)/final/klayout.lyt --lef-files $(6) --reference-dir $(1)/final > $(1)/logs/gds.log 2>&1
+	@start=$$$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$$< \
+	    -rd in_files="$(7)" -rd seal_file="" -rd out_file=$(1)/final/$(2)_merge.gds \
+	    -rd tech_file=$(1)/final/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/gds.log 2>&1 || { tail -n 20 $(1)/logs/gds.log; exit 1; }; \
+	echo "gds: $$$$(( $$$$(date +%s) - start )) s" | tee $(1)/logs/gds.time
+	mv -f $(1)/final/$(2)_merge.gds $$@
+
+$(1)/final/$(2).png: $(1)/final/$(2).odb
+	INPUT=$$< OUTPUT=$$@ WIDTH=1600 ROUTES=1 $(OPENROAD) -python -exit $(FLOW_DIR)/image.py > $(1)/logs/image_final.log 2>&1
+
+# Stage reports: area, Vt mix, clock latencies, hold buffers and slack
+$(1)/stamps/report_clock_tree: $(1)/clock_tree.odb FORCE
+	$$(call stamp,$(1)/clock_tree.odb $(FLOW_DIR)/report.tcl $(5),CLOCK_TREE=1)
+
+$(1)/reports/clock_tree/summary.txt: $(1)/stamps/report_clock_tree
+	$$(call openroad_stage,$(1),report,$(4) INPUT=$(1)/clock_tree.odb REPORTS=$(1)/reports/clock_tree CLOCK_TREE=1,report_clock_tree)
+	@cat $$@
+
+$(1)/stamps/report_global_route: $(1)/global_route.odb FORCE
+	$$(call stamp,$(1)/global_route.odb $(FLOW_DIR)/report.tcl $(5),PARASITICS=global_routing)
+
+$(1)/reports/global_route/summary.txt: $(1)/stamps/report_global_route
+	$$(call openroad_stage,$(1),report,$(4) INPUT=$(1)/global_route.odb REPORTS=$(1)/reports/global_route \
+	    PARASITICS=global_routing,report_global_route)
+	@cat $$@
+
+$(1)/stamps/report_final: $(1)/final/$(2).odb FORCE
+	$$(call stamp,$(1)/final/$(2).odb $(FLOW_DIR)/report.tcl $(5),PARASITICS=$(1)/final/$(2).spef)
+
+$(1)/reports/final/summary.txt: $(1)/stamps/report_final
+	$$(call openroad_stage,$(1),report,$(4) INPUT=$(1)/final/$(2).odb REPORTS=$(1)/reports/final \
+	    PARASITICS=$(1)/final/$(2).spef,report_final)
+	@cat $$@
+endef
+
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS  = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 PARTITION_CLOSURE = $(FLOW_DIR)/gemv_partition/closure.tcl
 PARTITION_FINAL   = $(PARTITION_BUILD)/final/gemv_partition
@@ -151,72 +241,7 @@ PARTITION_TIMING  = $(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE) \
 PARTITION_STAGE_INPUTS = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_partition/settings.tcl $(PARTITION_CLOSURE) \
     $(PROJECT_DIR)/constraints/gemv_partition.sdc
 
-$(PARTITION_BUILD)/stamps/clock_tree: $(PARTITION_BUILD)/placed.odb FORCE
-	$(call stamp,$(PARTITION_BUILD)/placed.odb $(FLOW_DIR)/clock_tree.tcl $(PARTITION_STAGE_INPUTS))
-
-$(PARTITION_BUILD)/clock_tree.odb: $(PARTITION_BUILD)/stamps/clock_tree
-	$(call openroad_stage,$(PARTITION_BUILD),clock_tree,$(PARTITION_TIMING) INPUT=$(PARTITION_BUILD)/placed.odb OUTPUT=$@,clock_tree)
-
-$(PARTITION_BUILD)/stamps/global_route: $(PARTITION_BUILD)/clock_tree.odb FORCE
-	$(call stamp,$(PARTITION_BUILD)/clock_tree.odb $(FLOW_DIR)/global_route.tcl $(PARTITION_STAGE_INPUTS))
-
-$(PARTITION_BUILD)/global_route.odb: $(PARTITION_BUILD)/stamps/global_route
-	$(call openroad_stage,$(PARTITION_BUILD),global_route,$(PARTITION_TIMING) INPUT=$(PARTITION_BUILD)/clock_tree.odb OUTPUT=$@ \
-	    REPORTS=$(PARTITION_BUILD)/reports/global_route,global_route)
-	@grep -A11 'Final congestion report' $(PARTITION_BUILD)/logs/global_route.log \
-	    > $(PARTITION_BUILD)/reports/global_route/overflow.txt
-	@grep '^Total' $(PARTITION_BUILD)/reports/global_route/overflow.txt | tail -n 1
-
-$(PARTITION_BUILD)/stamps/detail_route: $(PARTITION_BUILD)/global_route.odb FORCE
-	$(call stamp,$(PARTITION_BUILD)/global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/gemv_partition/settings.tcl \
-	    $(PARTITION_CLOSURE))
-
-$(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/stamps/detail_route
-	$(call openroad_stage,$(PARTITION_BUILD),detail_route,$(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE) \
-	    INPUT=$(PARTITION_BUILD)/global_route.odb OUTPUT=$@ REPORTS=$(PARTITION_BUILD)/reports/detail_route,detail_route)
-
-$(PARTITION_BUILD)/stamps/finish: $(PARTITION_BUILD)/routed.odb FORCE
-	$(call stamp,$(PARTITION_BUILD)/routed.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/gemv_partition/settings.tcl $(PARTITION_CLOSURE))
-
-$(PARTITION_FINAL).odb: $(PARTITION_BUILD)/stamps/finish
-	$(call openroad_stage,$(PARTITION_BUILD),finish,$(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE) \
-	    INPUT=$(PARTITION_BUILD)/routed.odb FINAL=$(PARTITION_FINAL),finish)
-
-$(PARTITION_FINAL).def $(PARTITION_FINAL).spef: $(PARTITION_FINAL).odb
-
-# GDS: the DEF merged with the cells' GDS. The fakeram macros have no GDS and
-# stay empty cells.
-PARTITION_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-    $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(SRAM_64).lef
-PARTITION_CELL_GDS  = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-
-$(PARTITION_FINAL).gds: $(PARTITION_FINAL).def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(PARTITION_BUILD)/final/klayout.lyt --lef-files $(PARTITION_CELL_LEFS) \
-	    --reference-dir $(PARTITION_BUILD)/final > $(PARTITION_BUILD)/logs/gds.log 2>&1
-	@start=$$(date +%s); \
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gemv_partition -rd in_def=$< \
-	    -rd in_files="$(PARTITION_CELL_GDS)" -rd seal_file="" -rd out_file=$(PARTITION_FINAL)_merge.gds \
-	    -rd tech_file=$(PARTITION_BUILD)/final/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py >> $(PARTITION_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(PARTITION_BUILD)/logs/gds.log; exit 1; }; \
-	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(PARTITION_BUILD)/logs/gds.time
-	mv -f $(PARTITION_FINAL)_merge.gds $@
-
-# Stage reports: area, Vt mix, clock latencies, hold buffers and slack
-define partition_report
-$(PARTITION_BUILD)/stamps/report_$(1): $(2) FORCE
-	$$(call stamp,$(2) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/gemv_partition/settings.tcl \
-	    $(PROJECT_DIR)/constraints/gemv_partition.sdc,$(3))
-
-$(PARTITION_BUILD)/reports/$(1)/summary.txt: $(PARTITION_BUILD)/stamps/report_$(1)
-	$$(call openroad_stage,$(PARTITION_BUILD),report,$(PARTITION_ENV) INPUT=$(2) REPORTS=$(PARTITION_BUILD)/reports/$(1) \
-	    MACRO_LIBS_SLOW=$(PARTITION_SRAM_LIB) MACRO_LIBS_FAST=$(PARTITION_SRAM_LIB) $(3),report_$(1))
-	@cat $$@
-endef
-
-$(eval $(call partition_report,clock_tree,$(PARTITION_BUILD)/clock_tree.odb,CLOCK_TREE=1))
-$(eval $(call partition_report,global_route,$(PARTITION_BUILD)/global_route.odb,PARASITICS=global_routing))
-$(eval $(call partition_report,final,$(PARTITION_FINAL).odb,PARASITICS=$(PARTITION_FINAL).spef))
+$(eval $(call backend,$(PARTITION_BUILD),gemv_partition,$(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE),$(PARTITION_TIMING),$(PARTITION_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_64).lef,$(CELL_GDS)))
 
 # Timing views of the routed partition, one corner a session, on its
 # extracted parasitics
@@ -238,17 +263,21 @@ $(PARTITION_FINAL)_slow.lib: $(PARTITION_BUILD)/stamps/views
 
 TILE_ENV = DESIGN=gemv_tile SETTINGS=$(FLOW_DIR)/gemv_tile/settings.tcl \
     SDC=$(PROJECT_DIR)/constraints/gemv_tile.sdc
-TILE_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_256).lib
-TILE_LEFS     = $(PLATFORM_DIR)/lef/$(SRAM_256).lef $(PARTITION_BUILD)/abstract/gemv_partition.lef
-TILE_LIBS     = MACRO_LIBS_SLOW="$(TILE_SRAM_LIB) $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib" \
-    MACRO_LIBS_FAST="$(TILE_SRAM_LIB) $(PARTITION_BUILD)/abstract/gemv_partition_fast.lib"
+TILE_SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_256).lib
+TILE_VIEWS     = $(PARTITION_BUILD)/$(PARTITION_VIEWS)/gemv_partition
+TILE_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM_256).lef $(TILE_VIEWS).lef
+TILE_LIBS      = MACRO_LIBS_SLOW="$(TILE_SRAM_LIB) $(TILE_VIEWS)_slow.lib" \
+    MACRO_LIBS_FAST="$(TILE_SRAM_LIB) $(TILE_VIEWS)_fast.lib"
+TILE_VIEW_FILES = $(TILE_VIEWS).lef $(TILE_VIEWS)_slow.lib $(TILE_VIEWS)_fast.lib
 
-$(TILE_BUILD)/stamps/floorplan: $(TILE_BUILD)/synth/gemv_tile.v $(PARTITION_BUILD)/abstract/gemv_partition.lef FORCE
-	$(call stamp,$(TILE_BUILD)/synth/gemv_tile.v $(PARTITION_BUILD)/abstract/gemv_partition.lef $(FLOW_DIR)/floorplan.tcl \
+$(TILE_VIEWS)_fast.lib $(TILE_VIEWS).lef: $(TILE_VIEWS)_slow.lib
+
+$(TILE_BUILD)/stamps/floorplan: $(TILE_SYNTH)/synth/gemv_tile.v $(TILE_VIEWS).lef FORCE
+	$(call stamp,$(TILE_SYNTH)/synth/gemv_tile.v $(TILE_VIEWS).lef $(FLOW_DIR)/floorplan.tcl \
 	    $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl)
 
 $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/stamps/floorplan
-	$(call openroad_stage,$(TILE_BUILD),floorplan,$(TILE_ENV) NETLIST=$(TILE_BUILD)/synth/gemv_tile.v MACRO_LEFS="$(TILE_LEFS)" OUTPUT=$@,floorplan)
+	$(call openroad_stage,$(TILE_BUILD),floorplan,$(TILE_ENV) NETLIST=$(TILE_SYNTH)/synth/gemv_tile.v MACRO_LEFS="$(TILE_LEFS)" OUTPUT=$@,floorplan)
 
 $(TILE_BUILD)/stamps/power_grid: $(TILE_BUILD)/floorplan.odb FORCE
 	$(call stamp,$(TILE_BUILD)/floorplan.odb $(FLOW_DIR)/power_grid.tcl $(FLOW_DIR)/gemv_tile/settings.tcl)
@@ -256,9 +285,9 @@ $(TILE_BUILD)/stamps/power_grid: $(TILE_BUILD)/floorplan.odb FORCE
 $(TILE_BUILD)/power_grid.odb: $(TILE_BUILD)/stamps/power_grid
 	$(call openroad_stage,$(TILE_BUILD),power_grid,$(TILE_ENV) INPUT=$(TILE_BUILD)/floorplan.odb OUTPUT=$@,power_grid)
 
-$(TILE_BUILD)/stamps/place: $(TILE_BUILD)/power_grid.odb $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib FORCE
-	$(call stamp,$(TILE_BUILD)/power_grid.odb $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib \
-	    $(PARTITION_BUILD)/abstract/gemv_partition_fast.lib $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+$(TILE_BUILD)/stamps/place: $(TILE_BUILD)/power_grid.odb $(TILE_VIEW_FILES) FORCE
+	$(call stamp,$(TILE_BUILD)/power_grid.odb $(TILE_VIEWS)_slow.lib \
+	    $(TILE_VIEWS)_fast.lib $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
 	    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl $(PROJECT_DIR)/constraints/gemv_tile.sdc)
 
 $(TILE_BUILD)/placed.odb: $(TILE_BUILD)/stamps/place
@@ -266,13 +295,27 @@ $(TILE_BUILD)/placed.odb: $(TILE_BUILD)/stamps/place
 	    SCAN_CHAIN_FILE=$(TILE_BUILD)/scan_chains.txt SCAN_PARTITION_CHAINS=$(PARTITION_BUILD)/scan_chains.txt,place)
 
 $(TILE_BUILD)/stamps/report: $(TILE_BUILD)/placed.odb FORCE
-	$(call stamp,$(TILE_BUILD)/placed.odb $(PARTITION_BUILD)/abstract/gemv_partition_slow.lib \
-	    $(PARTITION_BUILD)/abstract/gemv_partition_fast.lib $(FLOW_DIR)/report.tcl $(FLOW_DIR)/gemv_tile/settings.tcl \
+	$(call stamp,$(TILE_BUILD)/placed.odb $(TILE_VIEWS)_slow.lib \
+	    $(TILE_VIEWS)_fast.lib $(FLOW_DIR)/report.tcl $(FLOW_DIR)/gemv_tile/settings.tcl \
 	    $(PROJECT_DIR)/constraints/gemv_tile.sdc)
 
 $(TILE_BUILD)/reports/summary.txt: $(TILE_BUILD)/stamps/report
 	$(call openroad_stage,$(TILE_BUILD),report,$(TILE_ENV) INPUT=$(TILE_BUILD)/placed.odb REPORTS=$(TILE_BUILD)/reports $(TILE_LIBS),report)
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Tile: clock trunk and tree, routing and final views
+# ----------------------------------------------------------------------------
+
+TILE_CLOSURE = $(FLOW_DIR)/gemv_tile/closure.tcl
+TILE_FINAL   = $(TILE_BUILD)/final/gemv_tile
+TILE_TIMING  = $(TILE_ENV) CLOSURE=$(TILE_CLOSURE) $(TILE_LIBS)
+TILE_STAGE_INPUTS = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl $(TILE_CLOSURE) \
+    $(FLOW_DIR)/clock_trunk.tcl $(PROJECT_DIR)/constraints/gemv_tile.sdc $(TILE_VIEWS)_slow.lib $(TILE_VIEWS)_fast.lib
+
+$(eval $(call backend,$(TILE_BUILD),gemv_tile,$(TILE_ENV) CLOSURE=$(TILE_CLOSURE),$(TILE_TIMING),$(TILE_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_256).lef $(TILE_VIEWS).lef,$(CELL_GDS) $(PARTITION_FINAL).gds))
+
+$(TILE_FINAL).gds: $(PARTITION_FINAL).gds
 
 # ============================================================================
 # Pictures and checks
@@ -281,18 +324,15 @@ $(TILE_BUILD)/reports/summary.txt: $(TILE_BUILD)/stamps/report
 %/placed.png: %/placed.odb
 	INPUT=$< OUTPUT=$@ WIDTH=1600 $(OPENROAD) -python -exit $(FLOW_DIR)/image.py > $(dir $@)logs/image.log 2>&1
 
-$(PARTITION_FINAL).png: $(PARTITION_FINAL).odb
-	INPUT=$< OUTPUT=$@ WIDTH=1600 ROUTES=1 $(OPENROAD) -python -exit $(FLOW_DIR)/image.py > $(PARTITION_BUILD)/logs/image_final.log 2>&1
-
 define check_level
-	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) INPUT=$(BUILD_DIR)/$(1)/placed.odb \
+	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) INPUT=$(2)/placed.odb \
 	    SETTINGS=$(FLOW_DIR)/$(1)/settings.tcl CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	    $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 endef
 
 # Scan chains traced through a placed level against its chain file
 define check_chains
-	env INPUT=$(BUILD_DIR)/$(1)/placed.odb SCAN_CHAIN_FILE=$(BUILD_DIR)/$(1)/scan_chains.txt \
+	env INPUT=$(2)/$(3).odb SCAN_CHAIN_FILE=$(2)/scan_chains.txt \
 	    $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/check_chains.tcl
 endef
 
@@ -302,7 +342,8 @@ endef
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition
 .PHONY: clock-tree-partition route-partition final-partition views-partition check-chains-partition
-.PHONY: synth-tile floorplan-tile place-tile images check-floorplan
+.PHONY: synth-tile floorplan-tile place-tile clock-tree-tile route-tile final-tile check-chains-tile
+.PHONY: images check-floorplan
 
 synth-partition:     $(PARTITION_BUILD)/synth/gemv_partition.v
 floorplan-partition: $(PARTITION_BUILD)/power_grid.odb
@@ -314,16 +355,32 @@ route-partition:     $(PARTITION_BUILD)/routed.odb $(PARTITION_BUILD)/reports/gl
 final-partition:     $(PARTITION_FINAL).gds $(PARTITION_BUILD)/reports/final/summary.txt $(PARTITION_FINAL).png
 views-partition:     $(PARTITION_FINAL)_slow.lib
 
-check-chains-partition: $(PARTITION_BUILD)/placed.odb
-	$(call check_chains,gemv_partition)
-
-synth-tile:          $(TILE_BUILD)/synth/gemv_tile.v
+synth-tile:          $(TILE_SYNTH)/synth/gemv_tile.v
 floorplan-tile:      $(TILE_BUILD)/power_grid.odb
 place-tile:          $(TILE_BUILD)/placed.odb $(TILE_BUILD)/reports/summary.txt $(TILE_BUILD)/placed.png
+clock-tree-tile:     $(TILE_BUILD)/clock_tree.odb $(TILE_BUILD)/reports/clock_tree/summary.txt
+route-tile:          $(TILE_BUILD)/routed.odb $(TILE_BUILD)/reports/global_route/summary.txt
+final-tile:          $(TILE_FINAL).gds $(TILE_BUILD)/reports/final/summary.txt $(TILE_FINAL).png
 
 images: $(PARTITION_BUILD)/placed.png $(TILE_BUILD)/placed.png
 
+# Chains of the final database once it exists, else of the placed one
+check-chains-partition: $(PARTITION_BUILD)/placed.odb
+	$(call check_chains,gemv_partition,$(PARTITION_BUILD),placed)
+	@if [ -f $(PARTITION_FINAL).odb ]; then $(call check_chains,gemv_partition,$(PARTITION_BUILD),final/gemv_partition); fi
+
+check-chains-tile: $(TILE_BUILD)/placed.odb
+	$(call check_chains,gemv_tile,$(TILE_BUILD),placed)
+	@if [ -f $(TILE_FINAL).odb ]; then $(call check_chains,gemv_tile,$(TILE_BUILD),final/gemv_tile); fi
+
 check-floorplan: $(PARTITION_BUILD)/placed.odb $(TILE_BUILD)/placed.odb
-	$(call check_level,gemv_partition)
-	$(call check_level,gemv_tile)
-	$(call check_chains,gemv_partition)
+	$(call check_level,gemv_partition,$(PARTITION_BUILD))
+	$(call check_level,gemv_tile,$(TILE_BUILD))
+	$(call check_chains,gemv_partition,$(PARTITION_BUILD),placed)
+	$(call check_chains,gemv_tile,$(TILE_BUILD),placed)
+
+# Bump feed points for the tile's IR analysis, written into the sign-off
+# configuration from the tile's power grid
+.PHONY: bumps
+bumps: $(TILE_BUILD)/power_grid.odb
+	INPUT=$< OUTPUT=$(PROJECT_DIR)/signoff/gemv_tile_bumps.toml $(OPENROAD) -no_init -exit $(FLOW_DIR)/bump_sources.tcl

@@ -25,10 +25,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {$design eq "gemv_partition"} {
 
+    # M5 straps at half the tile's pitch, because the thin M1 and M2 rails
+    # between them carry most of the block's drop
     define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}

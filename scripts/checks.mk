@@ -20,6 +20,8 @@ STA            ?= sta
 
 PARTITION_DB      ?= $(CHECKS_PROJECT)/build/gemv_partition/placed.odb
 TILE_DB           ?= $(CHECKS_PROJECT)/build/gemv_tile/placed.odb
+PARTITION_CHAINS  ?= $(CHECKS_PROJECT)/build/gemv_partition/scan_chains.txt
+TILE_CHAINS       ?= $(dir $(TILE_DB))scan_chains.txt
 PARTITION_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/gemv_partition
 TILE_SIGNOFF      ?= $(CHECKS_PROJECT)/build/signoff/gemv_tile
 
@@ -57,9 +59,9 @@ endif
 # Each level is checked even when the other fails. Use make -k checks to run
 # every check past a failure.
 
-.PHONY: checks check-vt-share check-hold-buffers check-clock-flat check-timing-flat check-x
+.PHONY: checks check-vt-share check-hold-buffers check-clock-flat check-timing-flat check-x check-scan-shift
 
-checks: check-vt-share check-hold-buffers check-clock-flat check-timing-flat check-x
+checks: check-vt-share check-hold-buffers check-clock-flat check-timing-flat check-x check-scan-shift
 
 check-vt-share:
 	@status=0; \
@@ -87,3 +89,11 @@ check-timing-flat:
 
 check-x:
 	env WORK=$(CHECKS_BUILD)/x_check FLOW_HOME=$(FLOW_HOME) $(CHECKS_DIR)/x_check.sh
+
+# Shift through every chain of each level, the tile with the partitions'
+# netlists inside
+check-scan-shift:
+	env WORK=$(CHECKS_BUILD)/scan_shift_partition FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECKS_DIR)/scan_shift.sh partition $(PARTITION_DB) $(PARTITION_CHAINS)
+	env WORK=$(CHECKS_BUILD)/scan_shift_tile FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECKS_DIR)/scan_shift.sh tile $(TILE_DB) $(TILE_CHAINS) $(PARTITION_DB)

@@ -54,10 +54,11 @@ function_checks=$!
 step partition_place make --no-print-directory FLOW_THREADS=4 place-partition abstract-partition
 signoff_step partition_early signoff/gemv_partition.toml --early build/gemv_partition/placed.odb -j 2 \
     --out build/signoff/ci_partition_early
-step tile_place make --no-print-directory FLOW_THREADS=4 place-tile
-signoff_step tile_early signoff/gemv_tile.toml --early build/gemv_tile/placed.odb -j 2 \
+# The tile is placed on the placed partition's abstract, not on routed views
+step tile_place make --no-print-directory FLOW_THREADS=4 PARTITION_VIEWS=abstract place-tile
+signoff_step tile_early signoff/gemv_tile.toml --early build/gemv_tile_early/placed.odb -D partition_views=abstract -j 2 \
     --out build/signoff/ci_tile_early
-step floorplan make --no-print-directory check-floorplan
+step floorplan make --no-print-directory PARTITION_VIEWS=abstract check-floorplan
 
 wait $function_checks
 

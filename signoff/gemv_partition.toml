@@ -63,3 +63,9 @@ reason = "scan flops, chains and lockup latches are added after global placement
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches at the scan chain exits"
+
+# structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer or test multiplexer of its own, and test_mode stays on its port list so that both levels have the same test ports"

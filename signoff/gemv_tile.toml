@@ -3,9 +3,14 @@
 # Tile sign-off configuration
 # ----------------------------------------------------------------------------
 
-include  = "signoff/gemv_tile.limits.toml"
+include  = ["signoff/gemv_tile.limits.toml", "signoff/gemv_tile_bumps.toml"]
 design   = "designs/gemv_tile.json"
 patience = 4
+
+# partition views: final (routed) for sign-off, abstract (placed) for the
+# early checks of a tile placed before the partition is routed
+[vars]
+partition_views = "final"
 
 [files]
 synth = "build/gemv_tile/synth/gemv_tile.v"
@@ -55,8 +60,9 @@ model = ["tb/sram_fault_package.sv", "tb/fakeram7_256x256.sv"]
 # hardened partition, placed four times
 [[macro]]
 name = "gemv_partition"
-lef  = "build/gemv_partition/abstract/gemv_partition.lef"
-lib  = { slow = "build/gemv_partition/abstract/gemv_partition_slow.lib", typical = "build/gemv_partition/abstract/gemv_partition_typical.lib", fast = "build/gemv_partition/abstract/gemv_partition_fast.lib" }
+lef  = "build/gemv_partition/$partition_views/gemv_partition.lef"
+gds  = "build/gemv_partition/final/gemv_partition.gds"
+lib  = { slow = "build/gemv_partition/$partition_views/gemv_partition_slow.lib", typical = "build/gemv_partition/$partition_views/gemv_partition_typical.lib", fast = "build/gemv_partition/$partition_views/gemv_partition_fast.lib" }
 
 # scan, added after placement; the RTL ties the scan outputs low
 [[inserted]]
@@ -65,3 +71,8 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added after global placement"
 
+# coverage exclusions
+[[coverage.exclude]]
+module = "handshake_receiver"
+text   = ["default: state_next = SETTLE;"]
+reason = "unreachable: reset loads SETTLE and every other arm assigns one of the five named states, so the three unused codes of the 3-bit state are never held"

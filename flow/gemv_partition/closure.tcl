@@ -23,6 +23,7 @@ set sram_tap_delay         25
 set sram_tap_trials        4
 set setup_margin           10
 set hold_margin            10
+set clock_trunk            0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -78,4 +78,4 @@ set legal_limit        0.65
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_insertion     0
+set scan_insertion     1
