@@ -345,8 +345,10 @@ Reset             Effect
                   handshake. A GEMV or BIST run in progress goes on with
                   its own copy of the configuration. A command whose write
                   has completed but which the core has not yet taken may
-                  be lost. The slave takes the address phase in the first
-                  cycle after reset.
+                  be lost. A command that the core has taken is completed
+                  but not acknowledged, and a command written after the
+                  reset is taken once it completes. The slave takes the
+                  address phase in the first cycle after reset.
 ``trst_n``        Asynchronous. Resets the TAP and its half of the
                   handshake. A BIST run in progress goes on.
 ================  =============================================================

@@ -108,9 +108,18 @@ module fp32_accumulator
   assign exponent_plain     = 10'(fast_sum(40'(exponent_base), ~40'(ones_zeros), 1'b1));
   assign exponent_carried   = 10'(fast_sum(40'(exponent_base_next), ~40'(ones_zeros), 1'b1));
 
+  // Registers may start at any value, so the checks below wait until this
+  // module's reset has been seen
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // The beat sum is bounded by 16 * (2^24 - 1), so its magnitude fits in 28 bits
   always_ff @(posedge clock) begin
-    if (reset_n && sum_valid) begin
+    if (reset_seen && reset_n && sum_valid) begin
       assert (sum != {1'b1, {MAGNITUDE_WIDTH{1'b0}}})
         else $error("beat sum out of range");
     end
@@ -371,7 +380,7 @@ module fp32_accumulator
 
   // Exact sums come from operands at most one binade apart, well below overflow
   always_ff @(posedge clock) begin
-    if (reset_n && add_valid && !add_nan && !add_infinite && !sum_zero && exact) begin
+    if (reset_seen && reset_n && add_valid && !add_nan && !add_infinite && !sum_zero && exact) begin
       assert (long_exponent < OVERFLOW_EXPONENT)
         else $error("exact sum overflows");
     end

@@ -67,9 +67,18 @@ module partition_control (
     stage_last  <= {stage_last[8:1], beat_row_b && (beat_column == 8'd255)};
   end
 
+  // Registers may start at any value, so the checks below wait until this
+  // module's reset has been seen
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // The two-cycle accumulator loop needs rows A and B to alternate
   always_ff @(posedge clock) begin
-    if (reset_n && beat_taken && stage_valid[1]) begin
+    if (reset_seen && reset_n && beat_taken && stage_valid[1]) begin
       assert (beat_row_b != stage_row_b[1])
         else $error("consecutive strobes for the same row");
     end

@@ -88,9 +88,18 @@ module vector_store
 
   assign vector_word = fresh ? read_data : held_word;
 
+  // Registers may start at any value, so the checks below wait until this
+  // module's reset has been seen
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // Writes and strobes never overlap
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_seen && reset_n) begin
       assert (!(write_valid && read_valid))
         else $error("vector write during a strobe");
     end

@@ -54,6 +54,8 @@ module handshake_receiver #(
   logic   settle_count;
   logic   orphan;
   logic   orphan_next;
+  logic   withdrawn;
+  logic   withdrawn_next;
   logic   abort_next;
 
   // The request synchronizer has no reset, so its output is trusted only
@@ -86,8 +88,14 @@ module handshake_receiver #(
           state_next = PENDING;
       end
       PENDING: begin
-        if (command_done)
-          state_next = orphan_next ? WAIT_LOW : ACKNOWLEDGE;
+        if (command_done) begin
+          if (!orphan_next)
+            state_next = ACKNOWLEDGE;
+          else if (withdrawn_next)
+            state_next = IDLE;
+          else
+            state_next = WAIT_LOW;
+        end
       end
       ACKNOWLEDGE: begin
         if (!remote_reset_sync)
@@ -103,6 +111,11 @@ module handshake_receiver #(
   // but it is not acknowledged, because the sender no longer expects it.
   assign orphan_next = state == PENDING && (orphan || !remote_reset_sync);
 
+  // The sender's reset drops its request. Once an orphan's request has been
+  // seen low, a high request is a new command, which may be raised while the
+  // orphan still runs, so the orphan ends in IDLE and not in WAIT_LOW.
+  assign withdrawn_next = orphan_next && (withdrawn || !request_sync);
+
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
@@ -112,12 +125,14 @@ module handshake_receiver #(
       state        <= SETTLE;
       settle_count <= 1'b0;
       orphan       <= 1'b0;
+      withdrawn    <= 1'b0;
       acknowledge  <= 1'b0;
       aborted      <= 1'b0;
     end else begin
       state        <= state_next;
       settle_count <= 1'b1;
       orphan       <= orphan_next;
+      withdrawn    <= withdrawn_next;
       acknowledge  <= state_next == ACKNOWLEDGE;
       aborted      <= abort_next;
     end

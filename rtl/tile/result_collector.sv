@@ -68,8 +68,18 @@ module result_collector (
     end
   end
 
+  // Registers may start at any value, and the synchronized reset reaches
+  // this module only after three edges, so the check waits until its own
+  // reset has been seen.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && word_write)
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && core_rst_n && word_write)
       assert (&delivered)
       else $error("partial sum missed its collection edge");
   end
