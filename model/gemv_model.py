@@ -19,6 +19,15 @@ NORMAL = 1
 INFINITY = 2
 NAN = 3
 
+# data kinds, as in tb/gemv_data_package.sv
+NORMAL_DATA = 0
+SPECIAL_DATA = 1
+INFINITY_DATA = 2
+CANCEL_DATA = 3
+LANE_DATA = 4
+KIND_NAMES = {NORMAL_DATA: 'normal', SPECIAL_DATA: 'specials', INFINITY_DATA: 'infinities',
+              CANCEL_DATA: 'cancel', LANE_DATA: 'lanes'}
+
 
 # ----------------------------------------------------------------------------
 # Test data
@@ -83,9 +92,121 @@ def rounding_weight(seed, row, column, x):
     return ((select >> 31) << 15) | ((tops[case] - shift) << 7) | fraction
 
 
-def vector_element(seed, column, specials):
-    if not specials:
+def infinity_weight(seed, row, column):
+    # Rows meet the infinities of columns 3 and 12 in four patterns, taken
+    # from row B and from odd rounds: opposite signs, a zero weight in column
+    # 3, a zero weight in column 12, and equal signs. All other weights are
+    # normal.
+    pattern = (row & 1) + 2 * ((row >> 3) & 1)
+    magnitude = normal_bf16(hash32(seed, 1, row, column)) & 0x7FFF
+    if column == 3:
+        return {0: magnitude, 1: 0, 2: magnitude}.get(pattern, magnitude | 0x8000)
+    if column == 12:
+        return {1: magnitude, 2: 0}.get(pattern, magnitude | 0x8000)
+    return normal_bf16(hash32(seed, 1, row, column))
+
+
+def lane_infinity(column):
+    # lanes data: an infinity in lane l of beat l
+    return column < 256 and (column & 15) == column >> 4
+
+
+def lane_weight(seed, row, column):
+    # Row A meets the sixteen infinities with negative weights, so it is -inf
+    # unless a lane makes a NaN. Row B of round n has a negative weight against
+    # lane n mod 16 and positive weights against the others, so it is a NaN
+    # only while that lane keeps its infinity. All other weights are normal.
+    magnitude = normal_bf16(hash32(seed, 1, row, column)) & 0x7FFF
+    if not lane_infinity(column):
+        return normal_bf16(hash32(seed, 1, row, column))
+    if row & 1 == 0 or column & 15 == (row >> 3) & 15:
+        return magnitude | 0x8000
+    return magnitude
+
+
+def cancel_pattern(row):
+    # by round, partition and row B, so every partition meets each pattern on
+    # both rows over three rounds
+    return ((row >> 3) + ((row >> 1) & 3) + (row & 1)) % 3
+
+
+def cancel_weight(seed, row, column):
+    # Pattern 0: beat 2m + 1 negates beat 2m, except that one lane sits 8 to
+    # 20 binades below the others and changes its fraction, so the row sum
+    # falls to a few low bits at every odd beat up to beat 7.
+    # Pattern 1: single products near 2^-10 and 2^-19 in beats 0 and 1 give
+    # a row sum with a full mantissa. In beats 2 to 7 lane l + 8 negates lane
+    # l, except for one pair whose fractions differ and whose exponent is up
+    # to 16 below, so every beat sum is a few low bits of the beat and lies
+    # below the row sum or a few binades above it.
+    # Pattern 2: single products in beats 0 to 2 at weight exponents e, e + D
+    # and e, with D from 129 to 148, and the product of beat 1 negated in beat
+    # 3, so each sum is cleared in turn against an operand far above or below
+    # it, and the row ends at zero.
+    # Other weights are zero.
+    beat = column >> 4
+    lane = column & 15
+    if beat >= 8:
+        return 0
+    pattern = cancel_pattern(row)
+
+    if pattern == 0:
+        x = hash32(seed, 1, row, column & ~0x10)
+        y = hash32(seed, 3, row, beat >> 1)
+        target = y & 15
+        shift = 8 + (y >> 4) % 13
+        delta = 1 << ((y >> 8) % 7)
+        exponent = 127 - shift if lane == target else 127
+        if beat & 1 and lane == target:
+            return ((1 - (x >> 31)) << 15) | (exponent << 7) | ((x & 0x7F) ^ delta)
+        return (((x >> 31) ^ (beat & 1)) << 15) | (exponent << 7) | (x & 0x7F)
+
+    if pattern == 1:
+        target = hash32(seed, 3, row, beat + 1) & 15
+        if beat < 2:
+            x = hash32(seed, 1, row, column)
+            if lane != target:
+                return 0
+            return ((x >> 31) << 15) | ((107 if beat else 116) << 7) | (x & 0x7F)
+        target &= 7
+        x = hash32(seed, 1, row, column & ~0x8)
+        y = hash32(seed, 3, row, 0)
+        shift = (y >> 4) % 17
+        delta = 1 << ((y >> 8) % 7)
+        exponent = 127 - shift if (lane & 7) == target else 127
+        if lane >= 8 and (lane & 7) == target:
+            return ((1 - (x >> 31)) << 15) | (exponent << 7) | ((x & 0x7F) ^ delta)
+        return (((x >> 31) ^ (lane >> 3)) << 15) | (exponent << 7) | (x & 0x7F)
+
+    if beat >= 4:
+        return 0
+    if lane != hash32(seed, 3, row, 1 if beat == 3 else beat) & 15:
+        return 0
+    x = hash32(seed, 1, row, column - 32 if beat == 3 else column)
+    y = hash32(seed, 3, row, 0)
+    base = 1 + (y >> 4) % 90
+    distance = 129 + (y >> 12) % 20
+    exponent = base + distance if beat & 1 else base
+    return (((x >> 31) ^ (beat == 3)) << 15) | (exponent << 7) | (x & 0x7F)
+
+
+def vector_element(seed, column, kind):
+    if kind == NORMAL_DATA:
         return normal_bf16(hash32(seed, 0, column, 0))
+
+    # positive infinities in lanes 3 and 12 of beat 0
+    if kind == INFINITY_DATA:
+        return 0x7F80 if column in (3, 12) else normal_bf16(hash32(seed, 0, column, 0))
+
+    # positive infinities in lane l of beat l
+    if kind == LANE_DATA:
+        return 0x7F80 if lane_infinity(column) else normal_bf16(hash32(seed, 0, column, 0))
+
+    # 1.0 to 2.0 in beats 0 to 7, equal in lanes l and l + 8 and in every beat
+    if kind == CANCEL_DATA:
+        if column >= 128:
+            return normal_bf16(hash32(seed, 0, column, 0))
+        return (127 << 7) | (hash32(seed, 0, column & 7, 0) & 0x7F)
 
     # Elements c, c^1 and c^2048 are equal, so the cancelling weight rows
     # below cancel exactly. Beat 0 holds 1.0 and beat 1 holds 2^-126.
@@ -104,9 +225,15 @@ def vector_element(seed, column, specials):
     return normal_bf16(x)
 
 
-def weight_element(seed, row, column, specials):
-    if not specials:
+def weight_element(seed, row, column, kind):
+    if kind == NORMAL_DATA:
         return normal_bf16(hash32(seed, 1, row, column))
+    if kind == INFINITY_DATA:
+        return infinity_weight(seed, row, column)
+    if kind == CANCEL_DATA:
+        return cancel_weight(seed, row, column)
+    if kind == LANE_DATA:
+        return lane_weight(seed, row, column)
 
     # The kind of row moves by three each round and by the seed, so every
     # partition meets every kind on both rows over eight rounds.
@@ -315,7 +442,7 @@ def row_of(round_number, partition, row_b):
     return 8 * round_number + 2 * partition + row_b
 
 
-def bank_beat(seed, round_number, row_b, beat, specials):
+def bank_beat(seed, round_number, row_b, beat, kind):
     """bank_data[1023:0] for the column command (round_number, row_b, beat)."""
     word = 0
     for partition in range(4):
@@ -323,23 +450,23 @@ def bank_beat(seed, round_number, row_b, beat, specials):
         for bank in range(4):
             for lane in range(4):
                 column = LANES * beat + 4 * bank + lane
-                value = weight_element(seed, row, column, specials)
+                value = weight_element(seed, row, column, kind)
                 word |= value << (64 * (4 * partition + bank) + 16 * lane)
     return word
 
 
-def activation_beat(seed, beat, specials):
+def activation_beat(seed, beat, kind):
     word = 0
     for lane in range(LANES):
-        word |= vector_element(seed, LANES * beat + lane, specials) << (16 * lane)
+        word |= vector_element(seed, LANES * beat + lane, kind) << (16 * lane)
     return word
 
 
-def gemv(vector_seed, weight_seed, rounds, specials):
-    vector = [vector_element(vector_seed, c, specials) for c in range(COLUMNS)]
+def gemv(vector_seed, weight_seed, rounds, kind):
+    vector = [vector_element(vector_seed, c, kind) for c in range(COLUMNS)]
     results = []
     for row in range(8 * rounds):
-        weights = [weight_element(weight_seed, row, c, specials) for c in range(COLUMNS)]
+        weights = [weight_element(weight_seed, row, c, kind) for c in range(COLUMNS)]
         results.append(row_result(weights, vector))
     return results
 
@@ -358,39 +485,40 @@ def result_beats(results):
 # ----------------------------------------------------------------------------
 # Bench scenarios
 # ----------------------------------------------------------------------------
-# (vector seed, weight seed, rounds, specials) of every GEMV the bench checks
+# (vector seed, weight seed, rounds, data kind) of every GEMV the bench checks
 
 SCENARIOS = [
-    (1, 1, 2, False),
-    (2, 2, 1, False),
-    (3, 3, 1, False),
-    (4, 4, 1, False),
-    (5, 5, 1, False),
-    (6, 6, 1, False),
-    (10, 10, 1, False),
-    (11, 11, 1, False),
-    (12, 12, 1, False),
-    (15, 15, 1, False),
-    (16, 16, 1, False),
-    (21, 21, 1, False),
-    (23, 23, 1, False),
-    (24, 24, 2, True),
-    (42, 42, 2, True),
-    (20, 20, 1, True),
-    (26, 26, 1, True),
+    (1, 1, 2, NORMAL_DATA),
+    (2, 2, 1, NORMAL_DATA),
+    (3, 3, 1, NORMAL_DATA),
+    (4, 4, 1, NORMAL_DATA),
+    (5, 5, 1, NORMAL_DATA),
+    (6, 6, 1, NORMAL_DATA),
+    (10, 10, 1, NORMAL_DATA),
+    (11, 11, 1, NORMAL_DATA),
+    (12, 12, 1, NORMAL_DATA),
+    (15, 15, 1, NORMAL_DATA),
+    (16, 16, 1, NORMAL_DATA),
+    (21, 21, 1, NORMAL_DATA),
+    (23, 23, 1, NORMAL_DATA),
+    (24, 24, 2, SPECIAL_DATA),
+    (42, 42, 2, SPECIAL_DATA),
+    (20, 20, 1, SPECIAL_DATA),
+    (26, 26, 1, SPECIAL_DATA),
+    (50, 50, 2, INFINITY_DATA),
+    (51, 51, 6, CANCEL_DATA),
+    (52, 52, 16, LANE_DATA),
 ]
 
 
-def case_name(vector_seed, weight_seed, rounds, specials):
-    kind = 'specials' if specials else 'normal'
-    return f'{kind}_v{vector_seed}_w{weight_seed}_r{rounds}.hex'
+def case_name(vector_seed, weight_seed, rounds, kind):
+    return f'{KIND_NAMES[kind]}_v{vector_seed}_w{weight_seed}_r{rounds}.hex'
 
 
-def case_text(vector_seed, weight_seed, rounds, specials):
-    kind = 'specials' if specials else 'normal'
+def case_text(vector_seed, weight_seed, rounds, kind):
     lines = [f'// generated by model/gemv_model.py: vector seed {vector_seed}, '
-             f'weight seed {weight_seed}, {rounds} rounds, {kind} data']
-    results = gemv(vector_seed, weight_seed, rounds, specials)
+             f'weight seed {weight_seed}, {rounds} rounds, {KIND_NAMES[kind]} data']
+    results = gemv(vector_seed, weight_seed, rounds, kind)
     for word in result_beats(results):
         lines.append(f'{word:032x}')
     return '\n'.join(lines) + '\n', results

@@ -43,9 +43,9 @@ signoff_step() {
 step lock signoff lock
 step cases make --no-print-directory check-cases
 (
-    signoff_step tile_function signoff/gemv_tile.toml --only lock,design,bench,mutants -j 8 \
+    signoff_step tile_function signoff/gemv_tile.toml --only lock,design,bench,mutants,coverage -j 8 \
         --out build/signoff/ci_tile_function
-    signoff_step partition_function signoff/gemv_partition.toml --only lock,design,bench -j 4 \
+    signoff_step partition_function signoff/gemv_partition.toml --only lock,design,bench,coverage -j 4 \
         --out build/signoff/ci_partition_function
 ) &
 function_checks=$!

@@ -20,7 +20,7 @@ module activation_source (
   // beat 0 when mark_first is set, and act_last marks beat last_beat.
   typedef struct {
     int unsigned seed;
-    bit          specials;
+    int          data_kind;
     int          first_beat;
     int          end_beat;
     bit          mark_first;
@@ -43,7 +43,7 @@ module activation_source (
     act_first = 1'b0;
     act_last  = 1'b0;
     act_valid = 1'b0;
-    job       = '{0, 1'b0, 0, 0, 1'b0, 0};
+    job       = '{0, 0, 0, 0, 1'b0, 0};
   end
 
   function automatic int unsigned next_random();
@@ -54,9 +54,9 @@ module activation_source (
   endfunction
 
   // Job queue
-  task automatic send(int unsigned seed, bit special_data, int first_beat = 0, int end_beat = 255,
+  task automatic send(int unsigned seed, int data_kind, int first_beat = 0, int end_beat = 255,
                       int last_beat = 255, bit mark_first = 1'b1);
-    jobs.push_back('{seed, special_data, first_beat, end_beat, mark_first, last_beat});
+    jobs.push_back('{seed, data_kind, first_beat, end_beat, mark_first, last_beat});
   endtask
 
   function automatic bit idle();
@@ -87,7 +87,7 @@ module activation_source (
     if (!(act_valid && !transfer && sending)) begin
       if (sending && checking && !(gap_mode != 0 && next_random() % 4 == 0)) begin
         act_valid = 1'b1;
-        act_data  = activation_beat(job.seed, beat, job.specials);
+        act_data  = activation_beat(job.seed, beat, job.data_kind);
         act_first = job.mark_first && beat == 0;
         act_last  = beat == job.last_beat;
       end else begin

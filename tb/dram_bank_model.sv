@@ -25,7 +25,7 @@ module dram_bank_model (
   int          latency         = 16;
   int          rounds          = 1;
   int unsigned weight_seed     = 0;
-  bit          specials        = 1'b0;
+  int          data_kind       = 0;
   bit          active          = 1'b0;
   int          stall_mode      = 0;
   int          missing_command = -1;
@@ -50,7 +50,7 @@ module dram_bank_model (
   logic        slot_row_b    [SLOTS];
   logic [7:0]  slot_beat     [SLOTS];
   int unsigned slot_seed     [SLOTS];
-  bit          slot_specials [SLOTS];
+  int          slot_kind     [SLOTS];
   int          slot_missing  [SLOTS];
 
   // Command held from the last negedge
@@ -70,7 +70,7 @@ module dram_bank_model (
       slot_row_b[i]    = 1'b0;
       slot_beat[i]     = '0;
       slot_seed[i]     = 0;
-      slot_specials[i] = 1'b0;
+      slot_kind[i]     = 0;
       slot_missing[i]  = -1;
     end
   end
@@ -89,11 +89,11 @@ module dram_bank_model (
   endfunction
 
   // Prepares the model for a GEMV whose commands have not started
-  task automatic configure(int unsigned seed, bit special_data, int round_count, int read_latency);
+  task automatic configure(int unsigned seed, int kind, int round_count, int read_latency);
     if (active)
       report("configured while the previous GEMV is still issuing commands");
     weight_seed    = seed;
-    specials       = special_data;
+    data_kind      = kind;
     rounds         = round_count;
     latency        = read_latency;
     accepted       = 0;
@@ -138,7 +138,7 @@ module dram_bank_model (
     slot = int'(cycle % SLOTS);
     if (slot_valid[slot]) begin
       bank_data  = bank_beat(slot_seed[slot], slot_round[slot], slot_row_b[slot],
-                             slot_beat[slot], slot_specials[slot]);
+                             slot_beat[slot], slot_kind[slot]);
       bank_valid = 16'hFFFF;
       if (slot_missing[slot] >= 0)
         bank_valid[slot_missing[slot]] = 1'b0;
@@ -189,7 +189,7 @@ module dram_bank_model (
       slot_row_b[slot]    = cmd_row_b;
       slot_beat[slot]     = cmd_beat;
       slot_seed[slot]     = weight_seed;
-      slot_specials[slot] = specials;
+      slot_kind[slot]     = data_kind;
       slot_missing[slot]  = (active && accepted == missing_command) ? missing_bank : -1;
 
       if (active && accepted == 0)

@@ -20,11 +20,17 @@ module fakeram_256x64 (
     if (ce_in) begin
       word = memory[addr_in];
       if (sram_fault_package::fault_shape == sram_fault_package::SHAPE_256X64 &&
-          addr_in == sram_fault_package::fault_address)
+          !sram_fault_package::coupling && addr_in == sram_fault_package::fault_address)
         word[sram_fault_package::fault_bit] = sram_fault_package::fault_value;
       rd_out <= word;
       if (we_in)
         memory[addr_in] <= wd_in;
+
+      // Coupling from a rising write at the aggressor
+      if (we_in && sram_fault_package::fault_shape == sram_fault_package::SHAPE_256X64 &&
+          sram_fault_package::coupling && addr_in == sram_fault_package::aggressor_address &&
+          wd_in[sram_fault_package::fault_bit] && !word[sram_fault_package::fault_bit])
+        memory[sram_fault_package::fault_address][sram_fault_package::fault_bit] <= sram_fault_package::fault_value;
     end
   end
 

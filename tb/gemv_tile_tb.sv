@@ -5,6 +5,8 @@
 
 module gemv_tile_tb;
 
+  import gemv_data_package::*;
+
   // ==========================================================================
   // Registers and bits
   // ==========================================================================
@@ -41,6 +43,10 @@ module gemv_tile_tb;
   localparam logic [7:0] PSUM_LATE       = 8'h40;
   localparam logic [7:0] COMMAND_ABORTED = 8'h80;
 
+  // March C- takes ten operations at each of 256 addresses, and done rises
+  // 64 cycles after the engines stop.
+  localparam int BIST_CYCLES = 10 * 256 + 64;
+
   localparam logic [3:0] IDCODE       = 4'b0001;
   localparam logic [3:0] BIST_CONTROL = 4'b1000;
   localparam logic [3:0] BIST_STATUS  = 4'b1001;
@@ -54,11 +60,12 @@ module gemv_tile_tb;
   realtime core_period   = 1.176;
   realtime fabric_period = 2.5;
 
-  logic          core_clk    = 1'b0;
-  logic          fabric_clk  = 1'b0;
-  logic          core_rst_n  = 1'b0;
-  logic          checking    = 1'b0;
-  longint        cycle       = 0;
+  logic          core_clk     = 1'b0;
+  logic          fabric_clk   = 1'b0;
+  logic          core_rst_n   = 1'b0;
+  logic          checking     = 1'b0;
+  longint        cycle        = 0;
+  longint        fabric_cycle = 0;
 
   logic          fabric_rst_n;
   logic          tck;
@@ -112,6 +119,9 @@ module gemv_tile_tb;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  always @(posedge fabric_clk)
+    fabric_cycle <= fabric_cycle + 1;
 
   // ==========================================================================
   // Design and models
@@ -269,6 +279,19 @@ module gemv_tile_tb;
       report("act_ready high while BIST runs");
   end
 
+  // Length of the last stretch of act_ready low, in core cycles
+  longint ready_low_run    = 0;
+  longint ready_low_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (act_ready === 1'b0) begin
+      ready_low_run <= ready_low_run + 1;
+    end else if (ready_low_run != 0) begin
+      ready_low_cycles <= ready_low_run;
+      ready_low_run    <= 0;
+    end
+  end
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -348,14 +371,20 @@ module gemv_tile_tb;
       report($sformatf("STATUS reads %h %s, expected %h under mask %h", status, where, value, mask));
   endtask
 
-  function automatic string case_file(int seed_vector, int seed_weight, int rounds, bit specials);
+  function automatic string case_file(int seed_vector, int seed_weight, int rounds, int data_kind);
     string kind;
-    kind = specials ? "specials" : "normal";
+    case (data_kind)
+      SPECIAL_DATA:  kind = "specials";
+      INFINITY_DATA: kind = "infinities";
+      CANCEL_DATA:   kind = "cancel";
+      LANE_DATA:     kind = "lanes";
+      default:       kind = "normal";
+    endcase
     return $sformatf("tests/cases/%s_v%0d_w%0d_r%0d.hex", kind, seed_vector, seed_weight, rounds);
   endfunction
 
-  task automatic send_vector(int seed, bit specials = 1'b0);
-    u_source.send(seed, specials);
+  task automatic send_vector(int seed, int data_kind = NORMAL_DATA);
+    u_source.send(seed, data_kind);
   endtask
 
   task automatic wait_source(int limit = 4000);
@@ -370,8 +399,8 @@ module gemv_tile_tb;
     end
   endtask
 
-  task automatic load_vector(int seed, bit specials = 1'b0);
-    send_vector(seed, specials);
+  task automatic load_vector(int seed, int data_kind = NORMAL_DATA);
+    send_vector(seed, data_kind);
     wait_source();
     wait_status(VECTOR_READY, VECTOR_READY, 2000, "vector_ready");
   endtask
@@ -379,7 +408,7 @@ module gemv_tile_tb;
   // Programs and starts one GEMV. The bank model takes the new weights only
   // once the previous GEMV has issued all of its commands.
   task automatic start_gemv(int seed_vector, int seed_weight, int rounds, int latency,
-                            bit specials = 1'b0, logic [2:0] bits = START_GEMV,
+                            int data_kind = NORMAL_DATA, logic [2:0] bits = START_GEMV,
                             bit checked = 1'b1);
     longint start;
     start = cycle;
@@ -392,9 +421,9 @@ module gemv_tile_tb;
     end
     u_ahb.write(ROUNDS_ADDRESS, 32'(rounds));
     u_ahb.write(LATENCY_ADDRESS, 32'(latency));
-    u_dram.configure(seed_weight, specials, rounds, latency);
+    u_dram.configure(seed_weight, data_kind, rounds, latency);
     if (checked)
-      u_sink.expect_file(case_file(seed_vector, seed_weight, rounds, specials), 2 * rounds);
+      u_sink.expect_file(case_file(seed_vector, seed_weight, rounds, data_kind), 2 * rounds);
     command(bits);
     wait_status(BUSY | COMMAND_PENDING, BUSY, 1000, "GEMV start");
   endtask
@@ -467,6 +496,9 @@ module gemv_tile_tb;
     core_cycles(600);
     bist_window = 1'b0;
     wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 6000, "bist_done");
+    if (ready_low_cycles < BIST_CYCLES || ready_low_cycles > BIST_CYCLES + 16)
+      report($sformatf("act_ready low for %0d cycles of BIST, expected %0d to %0d",
+                       ready_low_cycles, BIST_CYCLES, BIST_CYCLES + 16));
     expect_register(BIST_FAIL_ADDRESS, 32'(expected_fail), "BIST_FAIL");
     read_status(data[6:0]);
     if (data[5] !== (expected_fail != 0))
@@ -475,12 +507,67 @@ module gemv_tile_tb;
       report("vector_ready set after BIST");
   endtask
 
+  // A rising write at address 254 clears the bit at 255. Only the two down
+  // elements of March C- meet the pair in the order that shows it.
+  task automatic run_coupled_bist(int shape, int bit_number, logic [18:0] expected_fail);
+    sram_fault_package::fault_shape       = shape;
+    sram_fault_package::coupling          = 1'b1;
+    sram_fault_package::aggressor_address = 8'hFE;
+    sram_fault_package::fault_address     = 8'hFF;
+    sram_fault_package::fault_bit         = bit_number;
+    sram_fault_package::fault_value       = 1'b0;
+    run_bist_ahb(expected_fail);
+    sram_fault_package::fault_shape = sram_fault_package::SHAPE_NONE;
+    sram_fault_package::coupling    = 1'b0;
+    expect_errors(START_REFUSED | BIST_REFUSED, "after BIST with a coupling fault");
+    clear_errors();
+  endtask
+
   // Reset values of the registers
   task automatic expect_reset_values(string where);
     expect_register(ID_ADDRESS, ID_VALUE, {"ID ", where});
     expect_register(ROUNDS_ADDRESS, 32'h001, {"ROUNDS ", where});
     expect_register(LATENCY_ADDRESS, 32'h010, {"LATENCY ", where});
     expect_register(BIST_FAIL_ADDRESS, 32'h0, {"BIST_FAIL ", where});
+  endtask
+
+  // Fabric reset a few cycles after a three-step command, or after none,
+  // then two CLEAR_ERRORS writes. The second write completes once the first
+  // has been acknowledged, and its delay from the reset is returned in
+  // fabric cycles.
+  task automatic reset_and_command(bit in_flight, int delay, int width, output int delay_cycles);
+    longint released;
+    if (in_flight)
+      command(CLEAR_ERRORS | START_GEMV | START_BIST);
+    else
+      @(negedge fabric_clk);
+    repeat (delay)
+      @(negedge fabric_clk);
+    u_ahb.reset_pulse(width);
+    released     = fabric_cycle;
+    command_done = 0;
+    fork
+      begin
+        command(CLEAR_ERRORS);
+        command(CLEAR_ERRORS);
+        command_done = fabric_cycle;
+      end
+    join_none
+    while (command_done == 0 && fabric_cycle - released < 400)
+      @(negedge fabric_clk);
+    delay_cycles = int'((command_done != 0 ? command_done : fabric_cycle) - released);
+
+    // A handshake that never completes is released by a core reset, which
+    // aborts the held request, so that the sweep goes on.
+    if (command_done == 0) begin
+      report($sformatf("command held %0d fabric cycles after a fabric reset of %0d cycles, %0d cycles into a %s",
+                       delay_cycles, width, delay, in_flight ? "three-step command" : "quiet bus"));
+      core_reset(3);
+      while (command_done == 0 && fabric_cycle - released < 800)
+        @(negedge fabric_clk);
+      clear_errors();
+    end
+    core_cycles(40);
   endtask
 
   // ==========================================================================
@@ -586,7 +673,7 @@ module gemv_tile_tb;
     // Mid-GEMV, with beats in flight and the first round's results unsent
     u_sink.ready_mode = u_sink.READY_LOW;
     load_vector(8);
-    start_gemv(8, 8, 2, 16, 1'b0, START_GEMV, 1'b0);
+    start_gemv(8, 8, 2, 16, NORMAL_DATA, START_GEMV, 1'b0);
     wait_commands(700);
     read_status(status);
     if (status[1:0] !== 2'b11)
@@ -655,9 +742,12 @@ module gemv_tile_tb;
     expect_errors(8'h00, "after the core resets");
   endtask
 
-  // Fabric reset in mid-GEMV, with accesses in the first cycle after it
+  // Fabric reset in mid-GEMV, with accesses in the first cycle after it, and
+  // fabric resets behind commands
   task automatic run_fabric_reset();
     int          count;
+    int          plain;
+    int          orphaned;
     logic [31:0] data;
 
     load_vector(11);
@@ -712,6 +802,26 @@ module gemv_tile_tb;
       clear_errors();
     end
     expect_status(7'h7F, 7'h00, "after fabric resets during commands");
+
+    // A command caught by a fabric reset is performed but not acknowledged,
+    // so the next handshake takes as long as after a plain reset. Both starts
+    // are refused, because a vector is partly loaded. In the first cycles
+    // after the write the next request reaches the core while the orphaned
+    // command still runs, and it must be taken once that command ends.
+    u_source.send(11, NORMAL_DATA, 0, 99);
+    wait_source();
+    for (int delay = 0; delay < 9; delay++) begin
+      for (int width = 1; width < 4; width++) begin
+        reset_and_command(1'b0, delay, width, plain);
+        reset_and_command(1'b1, delay, width, orphaned);
+        if (orphaned > plain + 2 || orphaned < plain - 2)
+          report($sformatf("command after a fabric reset %0d cycles into a command took %0d cycles, %0d with none",
+                           delay, orphaned, plain));
+        read_register(ERROR_ADDRESS, data);
+        if (data !== 32'd0)
+          report($sformatf("ERROR reads %h after CLEAR_ERRORS behind an orphaned command", data));
+      end
+    end
   endtask
 
   // TAP reset in mid-traffic, and a BIST request stranded by a stopped tck
@@ -720,8 +830,8 @@ module gemv_tile_tb;
     logic [31:0] status;
 
     // trst_n with a BIST request shifted in but not updated
-    load_vector(20, 1'b1);
-    start_gemv(20, 20, 1, 16, 1'b1);
+    load_vector(20, SPECIAL_DATA);
+    start_gemv(20, 20, 1, 16, SPECIAL_DATA);
     tap_ir(BIST_CONTROL);
     u_jtag.enter_shift(1'b0);
     u_jtag.shift(64'd1, 1, 1'b0, out);
@@ -792,14 +902,14 @@ module gemv_tile_tb;
       report($sformatf("BIST_STATUS reads %h before BIST", status));
 
     // Refused with a vector waiting
-    load_vector(26, 1'b1);
+    load_vector(26, SPECIAL_DATA);
     tap_start_bist();
     core_cycles(100);
     tap_bist_status(status);
     if (status !== 32'h0020_0000)
       report($sformatf("BIST_STATUS reads %h after a refused start", status));
     expect_errors(BIST_REFUSED, "after a refused BIST");
-    start_gemv(26, 26, 1, 63, 1'b1);
+    start_gemv(26, 26, 1, 63, SPECIAL_DATA);
     wait_results();
     wait_status(BUSY | RESULTS_PENDING, 7'h00, 500, "idle");
     clear_errors();
@@ -832,12 +942,12 @@ module gemv_tile_tb;
 
   // Stuck bit in every 256x64 SRAM
   task automatic run_bist_stuck64();
-    u_source.send(15, 1'b0, 0, 99);
+    u_source.send(15, NORMAL_DATA, 0, 99);
     wait_source();
     command(START_BIST);
     expect_status(BIST_BUSY | BIST_DONE | VECTOR_READY, 7'h00, "after BIST with a partial vector");
     expect_errors(BIST_REFUSED, "after BIST with a partial vector");
-    u_source.send(15, 1'b0, 100, 255);
+    u_source.send(15, NORMAL_DATA, 100, 255);
     wait_source();
     wait_status(VECTOR_READY, VECTOR_READY, 500, "rest of the vector");
     command(START_BIST);
@@ -855,6 +965,7 @@ module gemv_tile_tb;
     sram_fault_package::fault_shape = sram_fault_package::SHAPE_NONE;
     expect_errors(START_REFUSED | BIST_REFUSED, "after BIST");
     clear_errors();
+    run_coupled_bist(sram_fault_package::SHAPE_256X64, 40, 19'h0_FFFF);
 
     command(START_GEMV);
     expect_errors(START_REFUSED, "after a start with no vector after BIST");
@@ -880,6 +991,7 @@ module gemv_tile_tb;
     if (status !== 32'h0037_0000)
       report($sformatf("BIST_STATUS reads %h after BIST", status));
     clear_errors();
+    run_coupled_bist(sram_fault_package::SHAPE_256X256, 131, 19'h7_0000);
 
     // A second run clears bist_done and the fail bits at its start.
     command(START_BIST);
@@ -892,16 +1004,31 @@ module gemv_tile_tb;
     expect_errors(8'h00, "after a vector that follows BIST");
   endtask
 
-  // Flushed inputs and sums, cancellation, rounding carries, overflow and
-  // special weights. The runs tap_reset and bist_tap carry the vectors with
-  // infinities and NaNs.
+  // Flushed inputs and sums, cancellation, rounding carries, overflow,
+  // special weights and infinite activations. The runs tap_reset and
+  // bist_tap carry the vectors with infinities and NaNs in random places.
   task automatic run_specials();
-    load_vector(24, 1'b1);
-    start_gemv(24, 24, 2, 16, 1'b1);
-    send_vector(42, 1'b1);
+    load_vector(24, SPECIAL_DATA);
+    start_gemv(24, 24, 2, 16, SPECIAL_DATA);
+    send_vector(42, SPECIAL_DATA);
     wait_status(BUSY | VECTOR_READY, VECTOR_READY, 5000, "second vector");
-    start_gemv(42, 42, 2, 4, 1'b1);
+    start_gemv(42, 42, 2, 4, SPECIAL_DATA);
     wait_results();
+
+    // Infinities in lanes 3 and 12, against weights of either sign and zero
+    load_vector(50, INFINITY_DATA);
+    start_gemv(50, 50, 2, 33, INFINITY_DATA);
+    send_vector(51, CANCEL_DATA);
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 5000, "cancel vector");
+
+    // Cancellation to a few low bits, and operands far apart
+    start_gemv(51, 51, 6, 16, CANCEL_DATA);
+    send_vector(52, LANE_DATA);
+    wait_status(BUSY | VECTOR_READY, VECTOR_READY, 8000, "lanes vector");
+
+    // An infinity in every lane, each lane once alone against the others
+    start_gemv(52, 52, 16, 16, LANE_DATA);
+    wait_results(40000);
     expect_errors(8'h00, "after the specials");
   endtask
 
@@ -946,7 +1073,7 @@ module gemv_tile_tb;
     u_dram.stall_mode      = 1;
     u_dram.missing_command = 301;
     u_dram.missing_bank    = 6;
-    start_gemv(21, 21, 1, 63, 1'b0, START_GEMV | START_BIST);
+    start_gemv(21, 21, 1, 63, NORMAL_DATA, START_GEMV | START_BIST);
     command(START_GEMV);
     wait_commands(400);
     u_dram.inject_count = 2;
@@ -960,18 +1087,18 @@ module gemv_tile_tb;
 
     // Framing. The beats after a wrong act_last are dropped as framing
     // errors, not as the drops that follow a core reset.
-    u_source.send(22, 1'b0, 0, 50, 50);
-    u_source.send(22, 1'b0, 51, 120);
-    u_source.send(22, 1'b0, 0, 255, -1);
-    u_source.send(22, 1'b0, 0, 79);
-    u_source.send(23, 1'b0);
+    u_source.send(22, NORMAL_DATA, 0, 50, 50);
+    u_source.send(22, NORMAL_DATA, 51, 120);
+    u_source.send(22, NORMAL_DATA, 0, 255, -1);
+    u_source.send(22, NORMAL_DATA, 0, 79);
+    u_source.send(23, NORMAL_DATA);
     wait_source();
     wait_status(VECTOR_READY, VECTOR_READY, 500, "vector after framing errors");
     expect_errors(START_REFUSED | BIST_REFUSED | UNEXPECTED_BEAT | MISSING_VALID | ACT_FRAMING,
                   "after the framing errors");
 
     // Errors cleared and a GEMV started by one write
-    start_gemv(23, 23, 1, 16, 1'b0, CLEAR_ERRORS | START_GEMV);
+    start_gemv(23, 23, 1, 16, NORMAL_DATA, CLEAR_ERRORS | START_GEMV);
     wait_results();
     expect_errors(8'h00, "after CLEAR_ERRORS with START_GEMV");
 
