@@ -78,7 +78,30 @@ overlaps the running GEMV.
 
 Scan uses ``test_mode`` (1 during scan test), ``scan_enable`` and the 24
 chains on ``scan_in`` and ``scan_out``. The chain definitions are delivered
-with the layout. Shift runs at 100 MHz on ``core_clk`` and ``fabric_clk``.
+with the layout. Shift runs at 100 MHz on ``core_clk`` and ``fabric_clk``,
+which must be in phase, because one of the top chains passes from core
+registers into the fabric registers through a lockup latch and ends there.
 The TAP is not on any chain. Memory BIST is started and read either through
 the TAP (``BIST_CONTROL``, ``BIST_STATUS``) or through AHB-Lite
 (``COMMAND.START_BIST``, ``STATUS``, ``BIST_FAIL``).
+
+6. Hand-off files
+=================
+
+``make signoff`` builds every file below from the repository and the
+installed tools. Each level's files are written to ``build/LEVEL/final/``,
+and the partition's timing views to the same folder.
+
+========================  ===================================================
+File                      Contents
+========================  ===================================================
+``LEVEL.gds``             layout, with the kit's cells merged (the SRAMs are
+                          empty cells)
+``LEVEL.odb``, ``.def``   routed database
+``LEVEL.v``               netlist, without taps and fill
+``LEVEL.spef``            parasitics from the flow's extraction
+``gemv_partition.lef``    abstract of the partition
+``gemv_partition_*.lib``  partition timing views, slow, typical and fast
+``scan_chains.txt``       chain definitions of each level (``build/LEVEL/``)
+``constraints/*.sdc``     constraints of each level, every mode
+========================  ===================================================

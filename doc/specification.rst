@@ -192,6 +192,17 @@ SRAM clock pins join the register tree after it is built, at a node about
 50 ps ahead of the registers that drive them, so that the SRAM input hold of
 55 ps (derated) is met with few buffers.
 
+The trunk is built of ``BUFx16f`` stages at most 120 um apart, on a line 3 um
+above the partitions. From a root buffer at the pin it drops to that line
+and runs west to the middle of the partition row, where it splits into two
+equal halves, and each half into two equal leaves, so that every partition
+clock pin sees the same stages and the same wire. The tile's own registers
+get the tree builder's tree, hung from the middle node behind a chain of
+delay buffers. The chain is as long as it takes to bring the mean clock
+arrival of the tile's registers to that of the partitions' registers, which
+is the arrival at a partition pin plus the mean of the earliest and latest
+clock tree paths in the partition's slow timing view.
+
 8. Power and IR drop
 ====================
 

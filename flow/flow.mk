@@ -156,7 +156,8 @@ $(PARTITION_BUILD)/abstract/gemv_partition.lef: $(PARTITION_BUILD)/abstract/gemv
 # Clock tree, routing and final views (either level)
 # ============================================================================
 # Arguments: level folder, design, stage environment, timing environment,
-# inputs of every stage, cell LEFs of the GDS, GDS files of the GDS.
+# inputs of every stage, cell LEFs of the GDS, GDS files of the GDS, and the
+# database that the finish stage takes (routed, or eco after an ECO stage).
 
 define backend
 $(1)/stamps/clock_tree: $(1)/placed.odb FORCE
@@ -181,17 +182,18 @@ $(1)/routed.odb: $(1)/stamps/detail_route
 	$$(call openroad_stage,$(1),detail_route,$(3) INPUT=$(1)/global_route.odb OUTPUT=$$@ \
 	    REPORTS=$(1)/reports/detail_route,detail_route)
 
-$(1)/stamps/finish: $(1)/routed.odb FORCE
-	$$(call stamp,$(1)/routed.odb $(FLOW_DIR)/finish.tcl $(5))
+$(1)/stamps/finish: $(1)/$(8).odb FORCE
+	$$(call stamp,$(1)/$(8).odb $(FLOW_DIR)/finish.tcl $(5))
 
 $(1)/final/$(2).odb: $(1)/stamps/finish
-	$$(call openroad_stage,$(1),finish,$(3) INPUT=$(1)/routed.odb FINAL=$(1)/final/$(2),finish)
+	$$(call openroad_stage,$(1),finish,$(3) INPUT=$(1)/$(8).odb FINAL=$(1)/final/$(2),finish)
 
 $(1)/final/$(2).def $(1)/final/$(2).spef $(1)/final/$(2).v: $(1)/final/$(2).odb
 
 # GDS: the DEF merged with the cells' GDS. The fakeram macros have no GDS and
-# stay empty cells.
-$(1)/final/$(2).gds: $(1)/final/$(2).def
+# stay empty cells. The database is named as well, because the DEF's rule
+# has no recipe of its own and make does not see it change.
+$(1)/final/$(2).gds: $(1)/final/$(2).def $(1)/final/$(2).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(1)/final/klayout.lyt --lef-files $(6) --reference-dir $(1)/final > $(1)/logs/gds.log 2>&1
 	@start=$$$$(date +%s); \
@@ -241,7 +243,7 @@ PARTITION_TIMING  = $(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE) \
 PARTITION_STAGE_INPUTS = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_partition/settings.tcl $(PARTITION_CLOSURE) \
     $(PROJECT_DIR)/constraints/gemv_partition.sdc
 
-$(eval $(call backend,$(PARTITION_BUILD),gemv_partition,$(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE),$(PARTITION_TIMING),$(PARTITION_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_64).lef,$(CELL_GDS)))
+$(eval $(call backend,$(PARTITION_BUILD),gemv_partition,$(PARTITION_ENV) CLOSURE=$(PARTITION_CLOSURE),$(PARTITION_TIMING),$(PARTITION_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_64).lef,$(CELL_GDS),routed))
 
 # Timing views of the routed partition, one corner a session, on its
 # extracted parasitics
@@ -313,7 +315,22 @@ TILE_TIMING  = $(TILE_ENV) CLOSURE=$(TILE_CLOSURE) $(TILE_LIBS)
 TILE_STAGE_INPUTS = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl $(TILE_CLOSURE) \
     $(FLOW_DIR)/clock_trunk.tcl $(PROJECT_DIR)/constraints/gemv_tile.sdc $(TILE_VIEWS)_slow.lib $(TILE_VIEWS)_fast.lib
 
-$(eval $(call backend,$(TILE_BUILD),gemv_tile,$(TILE_ENV) CLOSURE=$(TILE_CLOSURE),$(TILE_TIMING),$(TILE_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_256).lef $(TILE_VIEWS).lef,$(CELL_GDS) $(PARTITION_FINAL).gds))
+$(eval $(call backend,$(TILE_BUILD),gemv_tile,$(TILE_ENV) CLOSURE=$(TILE_CLOSURE),$(TILE_TIMING),$(TILE_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_256).lef $(TILE_VIEWS).lef,$(CELL_GDS) $(PARTITION_FINAL).gds,eco))
+
+# ECO on the routed tile: parasitics extracted in a session of their own,
+# then slew and hold repair on them and a detailed route of what changed
+$(TILE_BUILD)/stamps/extract: $(TILE_BUILD)/routed.odb FORCE
+	$(call stamp,$(TILE_BUILD)/routed.odb $(FLOW_DIR)/extract.tcl)
+
+$(TILE_BUILD)/routed.spef: $(TILE_BUILD)/stamps/extract
+	$(call openroad_stage,$(TILE_BUILD),extract,INPUT=$(TILE_BUILD)/routed.odb OUTPUT=$@,extract)
+
+$(TILE_BUILD)/stamps/eco: $(TILE_BUILD)/routed.spef FORCE
+	$(call stamp,$(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed.spef $(FLOW_DIR)/eco.tcl $(TILE_STAGE_INPUTS))
+
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/stamps/eco
+	$(call openroad_stage,$(TILE_BUILD),eco,$(TILE_TIMING) INPUT=$(TILE_BUILD)/routed.odb SPEF=$(TILE_BUILD)/routed.spef \
+	    OUTPUT=$@ REPORTS=$(TILE_BUILD)/reports/eco,eco)
 
 $(TILE_FINAL).gds: $(PARTITION_FINAL).gds
 
@@ -330,9 +347,10 @@ define check_level
 	    $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 endef
 
-# Scan chains traced through a placed level against its chain file
+# Scan chains traced through a level's database against its chain file, with
+# the partition's chain file for the chains that pass through the partitions
 define check_chains
-	env INPUT=$(2)/$(3).odb SCAN_CHAIN_FILE=$(2)/scan_chains.txt \
+	env INPUT=$(2)/$(3).odb SCAN_CHAIN_FILE=$(2)/scan_chains.txt SCAN_PARTITION_CHAINS=$(PARTITION_BUILD)/scan_chains.txt \
 	    $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/check_chains.tcl
 endef
 

@@ -13,6 +13,9 @@ the fast corner (FF), both with 5% derates and the clock uncertainty. Slack
 before the clock tree is taken with ideal clocks, so hold there is only a
 guide. Areas count standard cells without taps, fill or macros. DRC is the
 detailed router's own count until the sign-off deck has run on the GDS.
+Rows at the sign-off stage give the sign-off command's slack on its own
+extraction (the tile of run 4 from its timing checks alone); other rows
+give the flow's.
 
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -23,9 +26,16 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 2    e59e8ff  gemv_partition  clock tree    +23.2     0         +8.4       --        --   3,840
 2    e59e8ff  gemv_partition  global route  +20.7     0         +10.0      0         --   3,843
 2    e59e8ff  gemv_partition  routed        +25.5     0         +5.6       0         0    3,843
+3    62d77b8  gemv_partition  sign-off      +25.5     0         +4.5       0         0    3,843
+4    62d77b8  gemv_partition  sign-off      +35.6     0         +5.9       0         0    3,838
+4    62d77b8  gemv_tile       sign-off      +142.7    0         -3.1       0         0    2,247
+5    a7bfb2a  gemv_partition  sign-off      +30.0     0         +1.5       0         0    3,827
+5    a7bfb2a  gemv_tile       routed        +34.7     0         -15.4      0         0    2,307
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 The records are:
 
 * run 1: ``001_first_placement.rst``
 * run 2: ``002_partition_routed.rst``
+* run 3: ``003_first_signoff.rst``
+* runs 4 and 5: ``004_partition_pass_tile_routed.rst``

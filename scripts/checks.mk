@@ -87,8 +87,12 @@ check-timing-flat:
 	env $(FLAT_INPUTS) REPORTS=$(CHECKS_BUILD)/timing_flat THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    IDEAL_CLOCKS=$(IDEAL_CLOCKS) $(STA) -no_init -exit $(CHECKS_DIR)/check_timing_flat.tcl
 
+# On the final netlists of both sign-off runs once they exist, else on the
+# synthesized ones
 check-x:
-	env WORK=$(CHECKS_BUILD)/x_check FLOW_HOME=$(FLOW_HOME) $(CHECKS_DIR)/x_check.sh
+	env WORK=$(CHECKS_BUILD)/x_check FLOW_HOME=$(FLOW_HOME) \
+	    $(if $(FLAT_FROM_DATABASES),,TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v) \
+	    $(CHECKS_DIR)/x_check.sh
 
 # Shift through every chain of each level, the tile with the partitions'
 # netlists inside

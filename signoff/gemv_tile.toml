@@ -76,3 +76,66 @@ reason = "scan flops, chains and lockup latches are added after global placement
 module = "handshake_receiver"
 text   = ["default: state_next = SETTLE;"]
 reason = "unreachable: reset loads SETTLE and every other arm assigns one of the five named states, so the three unused codes of the 3-bit state are never held"
+
+# structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch where a top scan chain changes clock domain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hsize", "hburst", "hprot", "haddr[0]", "haddr[1]", "htrans[0]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the AHB-Lite slave treats every transfer as a word access at a word address, answers bursts and protection types alike, and its registers hold at most ten bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hresp", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "the slave answers every transfer with OKAY, and these read-data bits are 0 in ID and held by no other register"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift", "capture"]
+reason = "scan test bypasses the core reset synchronizer with test_mode, so the tester drives every core reset directly and changes it only while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_registers.u_sender.request", "u_jtag_tap.u_sender.request", "u_command_control.u_fabric_receiver.acknowledge", "u_command_control.u_tap_receiver.acknowledge", "u_command_control.error", "u_bist_controller.bist_busy", "u_bist_controller.bist_done", "u_bist_controller.bist_fail", "u_bist_controller.bist_fail_any", "u_result_streamer.results_pending", "u_row_sequencer.gemv_busy", "u_vector_loader.vector_ready"]
+reason = "four-phase command requests and acknowledges, and status and error bits that are stable when their done flag is read, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_registers.u_sender.payload"]
+to     = ["u_command_control.u_fabric_receiver.command_payload"]
+reason = "the command fields are held from before the request rises until the acknowledge falls, and the receiver loads them only on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage"]
+reason = "the asynchronous core reset enters through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_command_control.u_tap_receiver.u_remote_reset_sync.first_stage"]
+reason = "the core side of the TAP handshake receives the TAP reset through a two-flop synchronizer and holds its half idle while it is asserted"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ahb_registers.fabric_reset_n_out", "u_core_reset.third_stage"]
+reason = "each side of a handshake receives the other side's reset through a two-flop synchronizer and holds its half idle while it is asserted"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_jtag_tap.*"]
+reason = "IEEE 1149.1 clears the TAP asynchronously with trst_n, which the tester asserts and releases with tck stopped"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_registers.*"]
+to     = ["scan_out"]
+reason = "the chain that holds the fabric_clk registers ends in them, and scan_out carries chain data only in shift mode, where the tester runs both clocks in one phase"
