@@ -61,10 +61,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DLLx2* DLLx3* DFFHQx4_ASAP7_75
 # The HB delay cells give hold repair more delay for their area than buffers
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
-# Small margins, since the partitions' timing views carry their own
-# extracted wires
-set slew_margin 10
-set eco_hold_margin 5
+# Margins that leave room for the detailed route's changes: with 5 ps and
+# 10% the routed result kept one hold path 2 ps short and 15 pins over the
+# slew limit
+set slew_margin 25
+set eco_hold_margin 8
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

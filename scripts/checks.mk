@@ -21,7 +21,7 @@ STA            ?= sta
 PARTITION_DB      ?= $(CHECKS_PROJECT)/build/gemv_partition/placed.odb
 TILE_DB           ?= $(CHECKS_PROJECT)/build/gemv_tile/placed.odb
 PARTITION_CHAINS  ?= $(CHECKS_PROJECT)/build/gemv_partition/scan_chains.txt
-TILE_CHAINS       ?= $(dir $(TILE_DB))scan_chains.txt
+TILE_CHAINS       ?= $(CHECKS_PROJECT)/build/gemv_tile/scan_chains.txt
 PARTITION_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/gemv_partition
 TILE_SIGNOFF      ?= $(CHECKS_PROJECT)/build/signoff/gemv_tile
 
