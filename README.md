@@ -8,47 +8,77 @@ every matrix row is reduced to one FP32 result. The tile has four identical
 the activation and result streams, the row sequencer, AHB-Lite registers, a
 JTAG TAP, memory BIST for all 19 SRAMs, and full scan.
 
-![Placed tile](doc/images/gemv_tile_placed.png)
+![Routed tile](doc/images/gemv_tile_routed.png)
 
-The placed tile (run 1): four partitions along the south edge, the three
-256 x 256 SRAMs in the top band.
+The routed tile (run 6): four partitions along the south edge, the three
+256 x 256 SRAMs in the top band, the top's logic between them and along the
+band's south edge.
 
 The specification is in `doc/` (reStructuredText): the block specification
 with its floorplan and clocking, the interface (ports, registers, protocols
-and resets), the arithmetic, the design review, and integration notes.
+and resets), the arithmetic, verification, the design review, and
+integration notes.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench and reference model are
-complete at full size. The partition is routed to GDS with scan, and meets
-setup and hold on extracted parasitics in the flow's own timing. The tile is
-placed on the partition's placed abstract, without scan, clock tree or
-routing. The `signoff` command has not yet run on a routed layout. Items
-that are not met yet are listed below.
+The design is **not signed off**. Both levels are routed to GDS with scan,
+and the `signoff` command has run on both. The partition's run gave
+`SIGNOFF PASS` (run 5, commit a7bfb2a). The tile's run (run 6) is
+given below with every check that it failed. Each miss is listed in
+`signoff/pending` with its figure. The RTL is frozen at commit a7bfb2a
+(section below).
 
 The table below gives each target against the latest measurement, with the
-run that made it. Runs are recorded in `runs/` (run 2 is commit e59e8ff).
+run that made it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 60.8 MAC/cycle (95%) | 61.88 MAC/cycle | bench `workload` on RTL, commit bd0d770 |
+| Sustained throughput | at least 60.8 MAC/cycle (95%) | 61.88 MAC/cycle | bench `workload`, commit bd00117 |
 | Lanes per partition | 8 to 16 | 16 | bench `workload` |
-| Partition cells at synthesis | about 25,000 planned | 24,536 | run 1 |
-| Setup, partition, SS, extracted | closed | +25.5 ps | run 2 (flow timing, not sign-off) |
-| Hold, partition, FF, extracted | closed | +5.6 ps | run 2 (flow timing, not sign-off) |
-| Setup and hold, tile, every mode | closed | placed only, +266.6 ps setup | run 1 |
-| Core insertion delay, flat | at most 600 ps | partition 271 ps; tile not built | run 2, open |
-| Core clock skew, flat | at most 100 ps | partition 42 ps; tile not built | run 2, open |
-| SLVT share | at most 28% of cells | partition 23.1%, tile 14.0% | runs 2 and 1 |
-| Hold buffers | at most 10% of cell area | partition 6.4% | run 2 |
-| Scan chains | 24, at most 1,200 flops, within 5% | partition 5 x 743/744; tile not stitched | run 2, open |
-| BIST on the final netlist | passes, flags a stuck bit per shape | passes on RTL only | open |
-| Static IR drop at 1.25 x power | at most 3% | not measured | open |
-| Mutants | 85% of 30, 70% of 20 | 86.7% and 80% | landing checks, commit e59e8ff |
+| Partition cells at synthesis | about 25,000 planned | 24,512 | run 5 |
+| Setup, every mode, SS, extracted | closed | partition +30.0 ps; tile +104.4 ps | sign-off, runs 5 and 6 |
+| Hold, every mode, FF, extracted | closed | partition +1.5 ps; tile -2.2 ps (open) | sign-off, runs 5 and 6 |
+| Flat setup and hold, every mode | closed | setup +54.3 ps; hold -2.2 ps (open) | own check, run 6 |
+| Core insertion delay, flat | at most 600 ps | 561.5 ps | own check, run 6 |
+| Core clock skew, flat | at most 100 ps | 113.2 ps (open) | own check, run 6 |
+| SLVT share | at most 28% of cells | partition 23.2%, tile 11.7% | own check, runs 5 and 6 |
+| Hold buffers | at most 10% of cell area | partition 5.99%, tile 14.11% (open) | own check, runs 5 and 6 |
+| Scan chains | 24, at most 1,200 flops, within 5% a level | 24; 743/744 in the partitions, 704/705 at the top | own check, runs 5 and 6 |
+| Scan shift, final netlists | every chain | 24 of 24 chains pass | own check, run 6 |
+| Control outputs known after reset | no unknown | 7 of 7 known | own check, run 6 |
+| BIST on the final netlist | passes, flags a stuck bit in each SRAM shape | `bist_tap`, `bist_stuck64` and `bist_stuck256` pass on both final netlists | sign-off gate-level runs, runs 5 and 6 |
+| Static IR drop at the workload | partition 0.5%, tile 1.9% (3% at 1.25 x power) | partition 0.25%; tile 6.05% VDD, 4.94% VSS (open) | sign-off, runs 5 and 6 |
+| DRC and LVS | clean | both levels pass | sign-off, runs 5 and 6 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | sign-off, commit bd00117 |
+| Coverage | 90% of lines and branches | tile 100% and 99.6%, partition 100% and 98.7% | sign-off, commit bd00117 and run 5 |
 
-Open work, in order: the tile's scan, clock trunk, routing and GDS on the
-routed partition's views; a full `signoff run` of both levels; flat timing,
-clock and BIST checks on the final netlists; coverage; RTL freeze.
+The tile's sign-off run (run 6, commit 13c0b2f) passed 25 checks and
+failed four, which stand in `signoff/pending` with the own checks' misses:
+
+* IR drop: 6.05% on VDD and 4.94% on VSS against 1.9%, worst at the
+  partitions' supply pins. The partitions draw 132 of the tile's 163 mW
+  through the tile's M7 straps (0.544 um wide, 10.8 um apart), which carry
+  it from the M8 and M9 mesh to the partitions' M6 pins.
+* Hold: -2.2 ps at FF on one scan input, and slew: 15 pins over 0.32 ns at
+  SS. Both follow the ECO's detailed route. The ECO's margins were widened
+  (commit fd1c310), and run 7 ends the flow with +0.4 ps of hold; its
+  sign-off run was not complete when this was written.
+* rtl: registers that synthesis merged, renamed or re-encoded are not
+  matched against the RTL. Equivalence of the final against the synthesized
+  netlist passes, and all 22 gate-level runs pass.
+* Own checks: flat skew 113.2 ps, hold buffers 14.1% of the tile's cell
+  area, flat hold -2.2 ps (the same scan input).
+
+The skew, the hold buffers and most of the ECO's work have one cause: the
+trunk's delay chain balances the tile's registers against the partitions'
+on estimated wires, and the routed trunk is slower. Open work, in order: a
+tile grid that feeds the partitions (denser, wider M7 over them), the trunk
+balanced on routed wires, then the tile built again and signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit a7bfb2a. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded in `runs/`.
 
 ## Required tools
 
@@ -62,14 +92,17 @@ The PDK is the ASAP7 kit as installed with the flow. Only `SIGNOFF PASS` from
 
 | Command | What it does |
 |---|---|
-| `make test` | landing checks: lock, bench, mutants, placement of both levels, early constraint checks and the floorplan check |
+| `make test` | landing checks, run by `.ci/run`: lock, bench, mutants, coverage, placement of both levels, early constraint checks, floorplan and chain checks |
+| `make signoff` | every level from RTL to GDS, `signoff run` on each, and the own checks on the final databases (hours) |
 | `make cases` | regenerates the expected results in `tests/cases` from `model/gemv_model.py` |
 | `make place-partition` | synthesis, floorplan, power grid and placement of `gemv_partition` |
-| `make place-tile` | the same for `gemv_tile`, on the partition's abstract |
 | `make final-partition` | clock tree, routing, GDS and final report of the partition |
-| `make views-partition` | LEF and Liberty views of the routed partition |
-| `make checks` | own checks: SLVT share, hold buffers, flat clock and timing, unknown outputs |
+| `make views-partition` | LEF and one-corner Liberty views of the routed partition |
+| `make place-tile` | synthesis, floorplan, power grid, scan and placement of `gemv_tile` on the routed partition's views (`PARTITION_VIEWS=abstract`: on the placed partition's abstract, as the landing checks do) |
+| `make final-tile` | the tile's clock trunk and tree, routing, ECO, GDS and final report |
+| `make checks` | own checks: SLVT share, hold buffers, flat clock and timing, unknown outputs, scan shift |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
+| `make bumps` | writes the bump feed points of the tile's IR analysis into `signoff/` |
 
 `build/` holds every result and may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes.
