@@ -153,31 +153,35 @@ arms of ``reset_sync`` stay uncovered, because functional runs hold
 6. Results
 ==========
 
-The figures below are from ``signoff run`` with ``--only`` and ``-j 4``, on
-the work tree of this document, each with its own output folder. The
-partition is tested by the tile testbench, with ``dut.u_partition0`` as the
-design. The first partition run was taken before the testbench changes
+The figures below are from ``signoff run`` with ``--only`` and ``-j 4``,
+each with its own output folder. The partition is tested by the tile
+testbench, with ``dut.u_partition0`` as the design. The first partition run was taken before the testbench changes
 described here.
 
 =====================================  ==================  ===================
-Check                                  Figure              Run folder
+Check                                  Figure              Testbench
 =====================================  ==================  ===================
-partition mutants, all, before         25 of 30            ``verif2/pmut0``
-partition mutants, control, before     17 of 20            ``verif2/pmut0``
-partition mutants, all                 29 of 30            ``verif2/pmut2``
-partition mutants, control             20 of 20            ``verif2/pmut2``
-partition bench, simulation time       24.9 s              ``verif2/pmut2``
-tile mutants, all, first trial         26 of 30            ``verif2/tile1``
-tile mutants, all                      28 of 30            ``verif2/tile2``
-tile mutants, control                  17 of 20            ``verif2/tile2``
-tile coverage, lines                   100%, 951 of 951    ``verif2/tile2``
-tile coverage, branches                99.6%, 462 of 464   ``verif2/tile2``
-tile bench, simulation time            16.4 s              ``verif2/tile2``
-``fabric_reset`` on the old receiver   fails, three holds  ``verif2/oldrx2``
-``fabric_reset`` on the new receiver   passes              ``verif2/tile2``
+partition mutants, all, before         25 of 30            before bd00117
+partition mutants, control, before     17 of 20            before bd00117
+partition mutants, all                 29 of 30            bd00117
+partition mutants, control             20 of 20            bd00117
+partition bench, simulation time       24.9 s              bd00117
+tile mutants, all, first trial         26 of 30            before bd00117
+tile mutants, all                      28 of 30            bd00117
+tile mutants, control                  17 of 20            bd00117
+tile coverage, lines                   100%, 951 of 951    bd00117
+tile coverage, branches                99.6%, 462 of 464   bd00117
+tile bench, simulation time            16.4 s              bd00117
+``fabric_reset`` on the old receiver   fails, three holds  62d77b8 receiver
+``fabric_reset`` on the new receiver   passes              bd00117
 =====================================  ==================  ===================
 
-The run folders are under ``/var/cache/tilapia-gemv/scratch``. The bars are
+The testbench column names the commit whose testbench was run. The old
+receiver run put the receiver of commit 62d77b8 back in a copy of the
+repository. The tile's sign-off run 6 (commit 13c0b2f, the testbench of
+bd00117) gave the same mutant and coverage figures, and a function run of
+the partition on bd00117 passed bench, coverage, mutants and the gate-level
+runs. The bars are
 26 of 30 and 14 of 20 for the mutants, 90% for lines and branches, and 40 s
 for the runs together. The simulation time is the sum over the eleven runs,
 as ``signoff`` reports it. The first tile trial had the lane infinities in
