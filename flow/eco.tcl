@@ -58,9 +58,6 @@ foreach inst [$block getInsts] {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DLLx2* DLLx3* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL}
 
-# The HB delay cells give hold repair more delay for their area than buffers
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-
 # Margins that leave room for the detailed route's changes: with 5 ps and
 # 10% the routed result kept one hold path 2 ps short and 15 pins over the
 # slew limit
@@ -69,6 +66,11 @@ set eco_hold_margin 8
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# The HB delay cells give hold repair more delay for their area than buffers.
+# They are freed only now, because slew repair would take them as wire
+# buffers.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 
 # Only new and changed cells move in legalization
