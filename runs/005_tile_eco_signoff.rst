@@ -112,8 +112,8 @@ tile's at both corners. The same cause put the hold misses on the bank
 inputs and so drove the hold buffer count. The flat hold miss is the scan
 input of a collector register, whose path the ECO's repair did not reach.
 
-5. Run 7
-========
+5. Runs 7 and 8
+===============
 
 The ECO's margins were raised to 8 ps of hold and 25% of slew (commit
 fd1c310) and the stage was run again on run 5's routed tile. It inserted
@@ -121,6 +121,28 @@ fd1c310) and the stage was run again on run 5's routed tile. It inserted
 ended with no router violation. The flow's final report then gave +0.4 ps
 of hold at FF and +30.1 ps of setup at SS, with hold buffers at 14.39% of
 the cell area.
+
+The own checks on run 7 gave the results below.
+
+====================  ======================================  ======
+Check                 Result                                  Limit
+====================  ======================================  ======
+clock_insertion       567.6 ps at SS                          600 ps
+clock_skew            114.4 ps at SS                          100 ps
+timing_flat_setup     -75.8 ps, func at SS, ``scan_in[15]``   0
+timing_flat_hold      +0.4 ps, func at FF                     0
+hold_buffers          tile 14.39%                             10%
+x_check               7 control outputs known after reset     pass
+====================  ======================================  ======
+
+The flat setup miss is the at-speed path from ``scan_in[15]`` into
+partition 3, where the ECO's slew repair had put an ``HB1xp67`` delay cell
+as a wire buffer (197 ps on one stage). The ECO frees the HB cells only for
+hold repair since commit 788b056. Run 8 built that commit's ECO on run 5's
+routed tile: no HB cell drives a wire, and the flow ended with +0.9 ps of
+hold at FF and +30.1 ps of setup at SS. Run 7's sign-off run had passed
+every check that had ended (function, logic, layout, LVS and DRC) when this
+record was written, and run 8 had none.
 
 6. Next
 =======

@@ -33,6 +33,7 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 5    a7bfb2a  gemv_tile       routed        +34.7     0         -15.4      0         0    2,307
 6    13c0b2f  gemv_tile       sign-off      +104.4    0         -2.2       0         0    2,407
 7    fd1c310  gemv_tile       ECO, routed   +30.1     0         +0.4       0         0    2,418
+8    788b056  gemv_tile       ECO, routed   +30.1     0         +0.9       0         0    2,419
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 The records are:
@@ -41,4 +42,4 @@ The records are:
 * run 2: ``002_partition_routed.rst``
 * run 3: ``003_first_signoff.rst``
 * runs 4 and 5: ``004_partition_pass_tile_routed.rst``
-* runs 6 and 7: ``005_tile_eco_signoff.rst``
+* runs 6 to 8: ``005_tile_eco_signoff.rst``

@@ -10,7 +10,7 @@ JTAG TAP, memory BIST for all 19 SRAMs, and full scan.
 
 ![Routed tile](doc/images/gemv_tile_routed.png)
 
-The routed tile (run 6): four partitions along the south edge, the three
+The routed tile (run 8): four partitions along the south edge, the three
 256 x 256 SRAMs in the top band, the top's logic between them and along the
 band's south edge.
 
@@ -61,8 +61,11 @@ failed four, which stand in `signoff/pending` with the own checks' misses:
   it from the M8 and M9 mesh to the partitions' M6 pins.
 * Hold: -2.2 ps at FF on one scan input, and slew: 15 pins over 0.32 ns at
   SS. Both follow the ECO's detailed route. The ECO's margins were widened
-  (commit fd1c310), and run 7 ends the flow with +0.4 ps of hold; its
-  sign-off run was not complete when this was written.
+  (commit fd1c310, run 7: +0.4 ps of hold in the flow and in the flat
+  check), and the HB delay cells are now kept out of its slew repair
+  (commit 788b056, run 8: +0.9 ps of hold in the flow), after run 7's flat
+  check found one on the ``scan_in[15]`` path (-75.8 ps of setup). Neither
+  run has a complete sign-off run yet. The database in `build/` is run 8.
 * rtl: registers that synthesis merged, renamed or re-encoded are not
   matched against the RTL. Equivalence of the final against the synthesized
   netlist passes, and all 22 gate-level runs pass.
