@@ -64,8 +64,11 @@ failed four, which stand in `signoff/pending` with the own checks' misses:
   (commit fd1c310, run 7: +0.4 ps of hold in the flow and in the flat
   check), and the HB delay cells are now kept out of its slew repair
   (commit 788b056, run 8: +0.9 ps of hold in the flow), after run 7's flat
-  check found one on the ``scan_in[15]`` path (-75.8 ps of setup). Neither
-  run has a complete sign-off run yet. The database in `build/` is run 8.
+  check found one on the ``scan_in[15]`` path (-75.8 ps of setup). Run 7's
+  sign-off run passed slack in every mode and corner and still found 13
+  slew pins on the vector loader's long nets; it was stopped before its IR,
+  routing and rtl checks ended. Run 8 has no sign-off run. The database in
+  `build/` is run 8.
 * rtl: registers that synthesis merged, renamed or re-encoded are not
   matched against the RTL. Equivalence of the final against the synthesized
   netlist passes, and all 22 gate-level runs pass.
