@@ -73,3 +73,13 @@ R5  With TCK stopped, a core reset makes a raised  high      after reset the rec
     TAP request look new, so BIST runs again                 request that is already high without
     unasked                                                  performing it, and sets ``command_aborted``
 ==  =============================================  ========  =============================================  ====================
+
+The first full pass (runs 5 to 7 in ``runs/``) gave the covers marked for
+it these results. Shift-mode timing passed in the partition's sign-off run
+and in the tile's run 7, and the scan shift simulation passed through all
+24 chains of the final netlists (L4). The sign-off IR analysis at the top
+counted each partition with the 32.9 mW of its own run (R2, B3) and found
+6.05% of drop against 1.9%, which is open. The top's hold buffers came to
+14.1% of its cell area against 10% (B4), also open, because the partitions'
+registers are clocked later than the top's at the fast corner, which moves
+the hold repair to the bank inputs.
