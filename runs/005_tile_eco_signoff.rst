@@ -140,14 +140,16 @@ partition 3, where the ECO's slew repair had put an ``HB1xp67`` delay cell
 as a wire buffer (197 ps on one stage). The ECO frees the HB cells only for
 hold repair since commit 788b056. Run 8 built that commit's ECO on run 5's
 routed tile: no HB cell drives a wire, and the flow ended with +0.9 ps of
-hold at FF and +30.1 ps of setup at SS. Run 7's sign-off run passed slack in every mode and corner (hold +0.4 ps
-at FF), with every check that had ended when this record was written
-(function, logic apart from rtl, placement, grid, crossings, LVS, DRC and
-parasitics), except electrical: 13 pins over the 0.32 ns slew limit at SS,
-all on the vector loader's long nets (worst 0.664 ns at
-``u_vector_loader/place7150/A``), and one wire buffer over 23 fF. Its IR,
-routing and rtl checks had not ended, and the run was stopped unfinished
-at the end of the working session. Run 8 has had no sign-off run.
+hold at FF and +30.1 ps of setup at SS. Run 7's sign-off run ended as below::
+
+   SIGNOFF FAIL gemv_tile (not signed off): 26 passed; failed: ir,
+   electrical; open: rtl
+
+Slack passed in every mode and corner (+45.3 ps of setup at SS, +0.4 ps of
+hold at FF). IR drop was unchanged (6.05% and 4.94%). Electrical found 13
+pins over the 0.32 ns slew limit at SS, all on the vector loader's long
+nets (worst 0.664 ns at ``u_vector_loader/place7150/A``), and one wire
+buffer at 26.6 fF against 23 fF. Run 8 has had no sign-off run.
 
 6. Next
 =======

@@ -33,6 +33,7 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 5    a7bfb2a  gemv_tile       routed        +34.7     0         -15.4      0         0    2,307
 6    13c0b2f  gemv_tile       sign-off      +104.4    0         -2.2       0         0    2,407
 7    fd1c310  gemv_tile       ECO, routed   +30.1     0         +0.4       0         0    2,418
+7    fd1c310  gemv_tile       sign-off      +45.3     0         +0.4       0         0    2,418
 8    788b056  gemv_tile       ECO, routed   +30.1     0         +0.9       0         0    2,419
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
