@@ -29,3 +29,8 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 53% starting utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 10300

@@ -90,3 +90,8 @@ min    = 0.95
 figure = "bench_lanes"
 min    = 8
 max    = 16
+
+# 2:1 outline over four partitions and channels of at most 12 um, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 104500
