@@ -34,3 +34,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1176
+
+# State machines and equal registers are left as written, and register bits
+# that no module reads are removed, so that every flip-flop matches the RTL
+# by name
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/gemv_tile/synth_names.tcl
