@@ -95,7 +95,8 @@
       "+test=bist_stuck64",
       "+test=bist_stuck256",
       "+test=specials",
-      "+test=errors"
+      "+test=errors",
+      "+test=register_map"
     ]
   },
   "spec": "doc/interface.rst",

@@ -213,32 +213,55 @@ A refused start sets ``ERROR.bist_refused``. While BIST runs, ``act_ready`` is
 low and GEMV starts are refused. BIST leaves every memory at zero, so a vector
 must be loaded again after it. When the run ends, ``BIST_FAIL`` holds one bit
 for each memory and ``STATUS.bist_done`` rises 64 core cycles later, so the
-fail bits are stable when done is read from either clock.
+fail bits are stable when done is read from either clock. A start also
+clears the fail bits, which therefore read 0 until the run ends.
 
-======  ===============================================
-Bit     Memory
-======  ===============================================
-0 - 15  vector memory of bank ``b`` in partition ``p``,
-        bit ``4p + b``
-16      next-vector memory
-17      result memory 0 (ring words 0 to 255)
-18      result memory 1 (ring words 256 to 511)
-======  ===============================================
+Each fail bit belongs to one memory, as listed below.
+
+======  =========  ==================================================
+Bit     Size       Memory
+======  =========  ==================================================
+0 - 15  256 x 64   vector memory of bank ``b`` in partition ``p``,
+                   bit ``4p + b``
+16      256 x 256  next-vector memory
+17      256 x 256  result memory 0 (ring words 0 to 255)
+18      256 x 256  result memory 1 (ring words 256 to 511)
+======  =========  ==================================================
+
+The vector memories are the instances ``g_bank[b].u_sram`` of
+``u_vector_store`` in ``u_partition0`` to ``u_partition3``. The other three
+are ``u_next_vector_memory``, ``u_result_memory0`` and ``u_result_memory1``
+of the tile.
+
+BIST is started and read from either port through the fields listed below.
+Fail bit ``i`` belongs to the memory of bit ``i`` above.
+
+==============  ===========================  ==============================
+Function        AHB-Lite                     TAP
+==============  ===========================  ==============================
+start           ``COMMAND.START_BIST``       ``BIST_CONTROL``, Update-DR
+                                             with 1
+busy            ``STATUS.bist_busy``         ``BIST_STATUS`` bit 19
+done            ``STATUS.bist_done``         ``BIST_STATUS`` bit 20
+fail ``i``      ``BIST_FAIL`` bit ``i``      ``BIST_STATUS`` bit ``i``
+any fail        ``STATUS.bist_fail``         --
+refused start   ``ERROR.bist_refused``       ``BIST_STATUS`` bit 21
+==============  ===========================  ==============================
 
 10. AHB-Lite registers
 ======================
 
 The slave answers every transfer with OKAY. Registers are 32 bits wide at
 word addresses ``haddr[11:2]``, and every transfer size is treated as a word
-access. Unmapped addresses read as 0 and ignore writes. A write to ``COMMAND``
-is held with ``hreadyout`` low until the previous command has been taken by the
-core domain, so commands are never lost or merged. The register map is given
-below.
+access. Unmapped addresses, and bits outside the fields below, read as 0 and
+ignore writes. A write to ``COMMAND`` is held with ``hreadyout`` low until the
+previous command has been taken by the core domain, so commands are never
+lost or merged. The register map is given below.
 
 ======  ================  ======  ==========  ===============================
 Offset  Name              Access  Reset       Fields
 ======  ================  ======  ==========  ===============================
-0x000   ``ID``            RO      0x47454D56  constant
+0x000   ``ID``            RO      0x47454D56  constant, ``GEMV`` in ASCII
 0x004   ``COMMAND``       WO      --          bit 0 ``START_GEMV``, bit 1
                                               ``START_BIST``, bit 2
                                               ``CLEAR_ERRORS``
@@ -246,14 +269,14 @@ Offset  Name              Access  Reset       Fields
                                               rows
 0x00C   ``LATENCY``       RW      0x10        bits 5:0 ``cycles``, DRAM read
                                               latency ``L``
-0x010   ``STATUS``        RO      --          see below
+0x010   ``STATUS``        RO      0           see below
 0x014   ``ERROR``         RO      0           sticky, see below
 0x018   ``BIST_FAIL``     RO      0           bits 18:0, section 9
 ======  ================  ======  ==========  ===============================
 
 A ``COMMAND`` write with several bits set performs them in the order
 ``CLEAR_ERRORS``, ``START_GEMV``, ``START_BIST``, as one command. A write with
-no bit set is ignored.
+no bit set is ignored, and ``COMMAND`` reads as 0.
 
 The ``STATUS`` fields are listed below.
 
@@ -300,20 +323,40 @@ SAMPLE/PRELOAD are not provided. Capture-IR loads ``0101``. Test-Logic-Reset,
 entered by ``trst_n`` or by five cycles of ``tms`` high, selects ``IDCODE``.
 The instructions are listed below.
 
-======  ================  ==  ===========================================
-Code    Instruction       DR  Function
-======  ================  ==  ===========================================
-0001    ``IDCODE``        32  captures 0x1047_E0F1
-1000    ``BIST_CONTROL``  1   Update-DR with 1 sends ``START_BIST``
-1001    ``BIST_STATUS``   32  captures bits 18:0 ``BIST_FAIL``, bit 19
-                              ``bist_busy``, bit 20 ``bist_done``, bit 21
-                              ``bist_refused``, bits 31:22 zero
-1111    ``BYPASS``        1   captures 0
-others  ``BYPASS``        1   captures 0
-======  ================  ==  ===========================================
+======  ================  ================  ===============================
+Code    Instruction       Data register     Function
+======  ================  ================  ===============================
+0001    ``IDCODE``        ``IDCODE``        reads the identification code
+1000    ``BIST_CONTROL``  ``BIST_CONTROL``  Update-DR with 1 sends
+                                            ``START_BIST``
+1001    ``BIST_STATUS``   ``BIST_STATUS``   reads the BIST flags
+1111    ``BYPASS``        ``BYPASS``        bypass
+others  ``BYPASS``        ``BYPASS``        bypass
+======  ================  ================  ===============================
 
 A ``START_BIST`` sent by the TAP while its previous command is still in flight
-is ignored. Bit 21 of ``BIST_STATUS`` is ``ERROR.bist_refused``.
+is ignored. The data registers are listed below.
+
+================  ======  =================================================
+Register          Length  Capture-DR value
+================  ======  =================================================
+``IDCODE``        32      0x1047_E0F1
+``BIST_CONTROL``  1       0
+``BIST_STATUS``   32      bits 21:0 as in section 9, bits 31:22 zero
+``BYPASS``        1       0
+================  ======  =================================================
+
+The identification code has the fields of IEEE 1149.1, with the values
+below.
+
+=====  =====================  ======
+Bits   Field                  Value
+=====  =====================  ======
+31:28  version                0x1
+27:12  part number            0x047E
+11:1   manufacturer identity  0x078
+0      fixed                  1
+=====  =====================  ======
 
 12. Clock domains and resets
 ============================

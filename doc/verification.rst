@@ -51,6 +51,10 @@ Run                Contents
                    infinities, cancel and lanes data
 ``errors``         refused starts, framing errors, bank port errors and the
                    register map
+``register_map``   every field of the AHB-Lite registers and the TAP: reset
+                   values, writes to each field, the length of every data
+                   register, a reset of each domain, and BIST started and
+                   read from both ports with a stuck bit in each SRAM shape
 =================  ===========================================================
 
 3. Test data

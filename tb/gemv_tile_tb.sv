@@ -1120,6 +1120,211 @@ module gemv_tile_tb;
       report($sformatf("BIST_FAIL reads %h", data));
   endtask
 
+  // Every field of the AHB-Lite map and of the TAP, and BIST read through
+  // both ports
+  task automatic run_register_map();
+    logic [11:0] read_only [4];
+    logic [31:0] read_only_value [4];
+    logic [11:0] unmapped [4];
+    logic [63:0] out;
+    logic [63:0] pattern;
+    logic [63:0] expected;
+    logic [31:0] status;
+    logic [31:0] data;
+    int          length;
+
+    read_only       = '{ID_ADDRESS, STATUS_ADDRESS, ERROR_ADDRESS, BIST_FAIL_ADDRESS};
+    read_only_value = '{ID_VALUE, 32'd0, 32'd0, 32'd0};
+    unmapped        = '{12'h01C, 12'h408, 12'h80C, 12'hFFC};
+
+    // Reset values
+    expect_register(ID_ADDRESS, ID_VALUE, "ID at reset");
+    expect_register(COMMAND_ADDRESS, 32'd0, "COMMAND at reset");
+    expect_register(ROUNDS_ADDRESS, 32'h001, "ROUNDS at reset");
+    expect_register(LATENCY_ADDRESS, 32'h010, "LATENCY at reset");
+    expect_register(STATUS_ADDRESS, 32'd0, "STATUS at reset");
+    expect_register(ERROR_ADDRESS, 32'd0, "ERROR at reset");
+    expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL at reset");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'd0, $sformatf("unmapped %h at reset", unmapped[i]));
+
+    // Writable fields, one bit set and one bit clear at a time
+    for (int i = 0; i < 10; i++) begin
+      u_ahb.write(ROUNDS_ADDRESS, 32'd1 << i);
+      expect_register(ROUNDS_ADDRESS, 32'd1 << i, $sformatf("ROUNDS with bit %0d set", i));
+      u_ahb.write(ROUNDS_ADDRESS, ~(32'd1 << i));
+      expect_register(ROUNDS_ADDRESS, 32'h3FF & ~(32'd1 << i), $sformatf("ROUNDS with bit %0d clear", i));
+    end
+    expect_register(LATENCY_ADDRESS, 32'h010, "LATENCY after the ROUNDS writes");
+    for (int i = 0; i < 6; i++) begin
+      u_ahb.write(LATENCY_ADDRESS, 32'd1 << i);
+      expect_register(LATENCY_ADDRESS, 32'd1 << i, $sformatf("LATENCY with bit %0d set", i));
+      u_ahb.write(LATENCY_ADDRESS, ~(32'd1 << i));
+      expect_register(LATENCY_ADDRESS, 32'h3F & ~(32'd1 << i), $sformatf("LATENCY with bit %0d clear", i));
+    end
+    expect_register(ROUNDS_ADDRESS, 32'h1FF, "ROUNDS after the LATENCY writes");
+
+    // Read-only and unmapped words ignore writes, and so do COMMAND bits 31:3
+    u_ahb.write(ROUNDS_ADDRESS, 32'h2AA);
+    u_ahb.write(LATENCY_ADDRESS, 32'h015);
+    foreach (read_only[i]) begin
+      u_ahb.write(read_only[i], 32'hFFFF_FFFF);
+      expect_register(read_only[i], read_only_value[i], $sformatf("%h after writing ones", read_only[i]));
+      u_ahb.write(read_only[i], 32'h0000_0000);
+      expect_register(read_only[i], read_only_value[i], $sformatf("%h after writing zeros", read_only[i]));
+    end
+    foreach (unmapped[i]) begin
+      u_ahb.write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'd0, $sformatf("unmapped %h after a write", unmapped[i]));
+    end
+    expect_register(ROUNDS_ADDRESS, 32'h2AA, "ROUNDS after writes to other words");
+    expect_register(LATENCY_ADDRESS, 32'h015, "LATENCY after writes to other words");
+    u_ahb.write(COMMAND_ADDRESS, 32'hFFFF_FFF8);
+    expect_register(COMMAND_ADDRESS, 32'd0, "COMMAND after a write");
+    expect_status(7'h7F, 7'h00, "after COMMAND bits 31:3");
+    expect_errors(8'h00, "after COMMAND bits 31:3");
+
+    // START_GEMV with no vector is refused, and CLEAR_ERRORS clears the error
+    command(START_GEMV);
+    expect_errors(START_REFUSED, "after START_GEMV with no vector");
+    clear_errors();
+
+    // IDCODE selected by trst_n, then a scan eight bits longer than the
+    // instruction register, which loads IDCODE
+    expect_idcode("selected by trst_n");
+    u_jtag.enter_shift(1'b1);
+    u_jtag.shift({56'd0, IDCODE, 4'b1010}, 8, 1'b1, out);
+    if (out[7:0] !== {4'b1010, IR_CAPTURE})
+      report($sformatf("8-bit instruction scan shifted %b", out[7:0]));
+    tap_dr(64'h0000_0000_9E3C_5A17, 64, out);
+    if (out !== {32'h9E3C_5A17, IDCODE_VALUE})
+      report($sformatf("64-bit IDCODE scan shifted %h", out));
+
+    // Every instruction code, scanned eight bits past its data register. A
+    // one left in any one-bit register but BIST_CONTROL's must start nothing.
+    for (int code = 0; code < 16; code++) begin
+      length   = (code == IDCODE || code == BIST_STATUS) ? 32 : 1;
+      pattern  = (code == BIST_CONTROL) ? 64'h0A5 : 64'h1A5;
+      expected = 64'h0A5 << length;
+      if (code == IDCODE)
+        expected |= 64'(IDCODE_VALUE);
+      tap_ir(4'(code));
+      tap_dr(pattern, length + 8, out);
+      if (out !== expected)
+        report($sformatf("instruction %b shifted %h, expected %h", 4'(code), out, expected));
+    end
+    expect_status(7'h7F, 7'h00, "after scans of every instruction");
+    expect_errors(8'h00, "after scans of every instruction");
+    u_jtag.reset_tms();
+    expect_idcode("after five cycles of tms high");
+
+    // BIST from AHB-Lite with a stuck bit in every 256 x 64 memory, and a
+    // TAP start refused while it runs
+    sram_fault_package::fault_shape   = sram_fault_package::SHAPE_256X64;
+    sram_fault_package::fault_address = 8'h5A;
+    sram_fault_package::fault_bit     = 37;
+    sram_fault_package::fault_value   = 1'b1;
+    command(START_BIST);
+    wait_status(BIST_BUSY, BIST_BUSY, 200, "bist_busy from AHB-Lite");
+    expect_status(7'h7F, BIST_BUSY, "while BIST runs");
+    expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL while BIST runs");
+    tap_start_bist();
+    tap_bist_status(status);
+    if (status !== 32'h0028_0000)
+      report($sformatf("BIST_STATUS reads %h after a TAP start while BIST runs", status));
+    expect_errors(BIST_REFUSED, "after a TAP start while BIST runs");
+    wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 6000, "bist_done from AHB-Lite");
+    sram_fault_package::fault_shape = sram_fault_package::SHAPE_NONE;
+    expect_status(7'h7F, BIST_DONE | BIST_FAILED, "after BIST with 256 x 64 faults");
+    expect_register(BIST_FAIL_ADDRESS, 32'h0_FFFF, "BIST_FAIL after BIST with 256 x 64 faults");
+    tap_bist_status(status);
+    if (status !== 32'h0030_FFFF)
+      report($sformatf("BIST_STATUS reads %h after BIST with 256 x 64 faults", status));
+
+    // Read-only fields hold their set bits against writes from either port
+    u_ahb.write(STATUS_ADDRESS, 32'd0);
+    u_ahb.write(ERROR_ADDRESS, 32'd0);
+    u_ahb.write(BIST_FAIL_ADDRESS, 32'd0);
+    expect_register(STATUS_ADDRESS, 32'(BIST_DONE | BIST_FAILED), "STATUS after writing zeros");
+    expect_register(ERROR_ADDRESS, 32'(BIST_REFUSED), "ERROR after writing zeros");
+    expect_register(BIST_FAIL_ADDRESS, 32'h0_FFFF, "BIST_FAIL after writing zeros");
+    tap_ir(BIST_STATUS);
+    tap_dr(64'h0000_0000_FFC0_0000, 32, out);
+    tap_dr(64'd0, 32, out);
+    if (out[31:0] !== 32'h0030_FFFF)
+      report($sformatf("BIST_STATUS reads %h after shifting in ones", out[31:0]));
+    clear_errors();
+    tap_bist_status(status);
+    if (status !== 32'h0010_FFFF)
+      report($sformatf("BIST_STATUS reads %h after CLEAR_ERRORS", status));
+
+    // BIST from the TAP with a stuck bit in every 256 x 256 memory. The
+    // start clears bist_done and the fail bits of the last run.
+    sram_fault_package::fault_shape   = sram_fault_package::SHAPE_256X256;
+    sram_fault_package::fault_address = 8'hC3;
+    sram_fault_package::fault_bit     = 77;
+    sram_fault_package::fault_value   = 1'b0;
+    tap_start_bist();
+    tap_ir(BIST_STATUS);
+    tap_dr(64'd0, 32, out);
+    if (out[31:0] !== 32'h0008_0000)
+      report($sformatf("BIST_STATUS reads %h after a TAP start", out[31:0]));
+    expect_status(7'h7F, BIST_BUSY, "while the TAP's BIST runs");
+    expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL while the TAP's BIST runs");
+    for (int scan = 0; scan < 12 && out[19]; scan++)
+      tap_dr(64'd0, 32, out);
+    sram_fault_package::fault_shape = sram_fault_package::SHAPE_NONE;
+    if (out[31:0] !== 32'h0017_0000)
+      report($sformatf("BIST_STATUS reads %h after BIST with 256 x 256 faults", out[31:0]));
+    expect_status(7'h7F, BIST_DONE | BIST_FAILED, "after BIST with 256 x 256 faults");
+    expect_register(BIST_FAIL_ADDRESS, 32'h7_0000, "BIST_FAIL after BIST with 256 x 256 faults");
+    expect_errors(8'h00, "after BIST from the TAP");
+
+    // Resets of one domain at a time. The BIST flags belong to the core.
+    u_jtag.reset_trst();
+    expect_idcode("after trst_n");
+    tap_bist_status(status);
+    if (status !== 32'h0017_0000)
+      report($sformatf("BIST_STATUS reads %h after trst_n", status));
+    u_ahb.write(ROUNDS_ADDRESS, 32'h155);
+    u_ahb.write(LATENCY_ADDRESS, 32'h02A);
+    u_ahb.reset_pulse(4);
+    expect_register(ROUNDS_ADDRESS, 32'h001, "ROUNDS after a fabric reset");
+    expect_register(LATENCY_ADDRESS, 32'h010, "LATENCY after a fabric reset");
+    expect_register(BIST_FAIL_ADDRESS, 32'h7_0000, "BIST_FAIL after a fabric reset");
+    expect_status(7'h7F, BIST_DONE | BIST_FAILED, "after a fabric reset");
+
+    // A command written while the core is in reset stays pending
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    command(CLEAR_ERRORS);
+    read_register(STATUS_ADDRESS, data);
+    if (data[6] !== 1'b1)
+      report($sformatf("STATUS reads %h with a command held by core reset", data));
+    core_rst_n = 1'b1;
+    wait_status(COMMAND_PENDING, 7'h00, 400, "command taken after core reset");
+    expect_status(7'h7F, 7'h00, "after a core reset");
+    expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL after a core reset");
+    expect_errors(8'h00, "after a core reset");
+    tap_bist_status(status);
+    if (status !== 32'd0)
+      report($sformatf("BIST_STATUS reads %h after a core reset", status));
+
+    // GEMV flags, with the results held back
+    u_sink.ready_mode = u_sink.READY_LOW;
+    load_vector(5);
+    expect_status(7'h7F, VECTOR_READY, "with a vector waiting");
+    start_gemv(5, 5, 1, 16);
+    wait_status(BUSY | VECTOR_READY | RESULTS_PENDING, RESULTS_PENDING, 4000, "results held");
+    expect_status(7'h7F, RESULTS_PENDING, "with the results held");
+    u_sink.ready_mode = u_sink.READY_ALWAYS;
+    wait_results();
+    wait_status(RESULTS_PENDING, 7'h00, 500, "results sent");
+    expect_status(7'h7F, 7'h00, "after the GEMV");
+    expect_errors(8'h00, "after the register map");
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1168,6 +1373,7 @@ module gemv_tile_tb;
       "bist_stuck256": run_bist_stuck256();
       "specials":      run_specials();
       "errors":        run_errors();
+      "register_map":  run_register_map();
       default:         report($sformatf("no run named %s", test_name));
     endcase
 
