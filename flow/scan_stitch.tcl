@@ -331,12 +331,15 @@ foreach slice $slices {
         [serpentine $near $slice_axis $depth_axis $depth_sign 1] \
         [serpentine $far  $slice_axis $depth_axis $depth_sign 0]]
 
-    # One run per clock domain, in the order the path meets them
+    # One run per clock domain, the largest first, so that a chain that
+    # holds a small domain always ends in it and the sign-off entry for its
+    # scan output always matches
     set domains {}
     foreach unit $path {
         dict lappend domains [lindex $unit 2] $unit
     }
-    lappend chains [concat {*}[dict values $domains]]
+    set runs [lmap domain [dict keys $domains] {list [weight_of [dict get $domains $domain]] [dict get $domains $domain]}]
+    lappend chains [concat {*}[lmap run [lsort -integer -decreasing -stable -index 0 $runs] {lindex $run 1}]]
 }
 
 # ----------------------------------------------------------------------------
