@@ -216,10 +216,51 @@ run.
 
 The partition's grid holds M1 and M2 rails under every row, M5 straps at a
 2.7 um pitch and M6 straps at 5.4 um, and its M6 straps are its supply pins.
-The tile adds M5 and M6 at 5.4 um, M7 at 10.8 um, and an M8 and M9 mesh at
-the 50 um bump pitch, with VSS under the bumps at 25 + 50i um and VDD
-offset by 25 um in both directions. Each bump is given to the IR analysis as
-feed points along 15 um of its M9 strap, the width of its pad.
+
+8.1 Top grid budget
+-------------------
+
+At the workload the tile draws about 163 mW, 233 mA on each rail at 0.7 V,
+and 132 mW of it in the partitions (sign-off run 7). The partitions draw
+about 4.9 uA/um2 over their 98 x 98 um, five times the top band's density,
+so the worst drop lies over them. The top's 1.9% is 13.3 mV, shared along
+the path from a bump to a partition's M6 pins as follows.
+
+==============================================  ========  =================
+Segment                                         Budget    Estimate
+==============================================  ========  =================
+bump pad and spreading in the M9 and M8 mesh    7.0 mV    3.5 mV
+M8 to M7 and along M7 to the partition pins     4.5 mV    1.1 mV
+V6 arrays into the partition pins               0.5 mV    0.1 mV
+margin                                          1.3 mV
+total                                           13.3 mV
+==============================================  ========  =================
+
+The estimates follow from the sheet resistance that sign-off gives M7 to M9
+(0.40 ohm a square) and the share of each layer that one net covers.
+
+* Mesh. A bump carries up to 12 mA over a partition. Spreading from a pad of
+  15 um into a 50 um cell of a mesh whose layers each carry one net over a
+  share f drops about I x 0.4 / f / (2 pi) x ln(28 / 7.5). At the first
+  grid's 1.6 um straps (f = 3.2%) this is about 32 mV, which matches the
+  6.05% of run 7. Straps on M8 and M9 are limited to 2 um, so each bump
+  row and column carries a bundle of seven 2 um straps at a 3.5 um pitch,
+  f = 28%, for about 3.5 mV.
+* M7. Between two bundles of one net, M7 carries the partitions' current
+  over at most 15 um, a drop of J x (0.4 / f) x L^2 / 2. M7 straps are
+  limited to 0.64 um, so 0.544 um straps at a 2.7 um pitch (f = 20%) give
+  1.1 mV, against 4.4 mV at the first grid's 10.8 um pitch. M7 is nearly
+  free of signals at the top (0.1% of its tracks at global route).
+* V6. Each crossing of an M7 strap and a partition M6 pin carries about
+  70 uA through an array of cuts at 8.2 ohm each.
+
+The top's grid therefore holds M1 and M2 rails, M5 and M6 at 5.4 um, M7 at
+2.7 um, and the M8 and M9 bundles under the bumps. VSS bumps sit at
+12.5 + 50i um from the core's corner in both directions and VDD bumps
+25 um further, so that no bump lies on the die's edge. Each bump is given
+to the IR analysis as feed points 2.5 um apart along every strap of its
+bundle under a pad of 15 um. The partition's own grid and pins are
+unchanged, because its 0.25% (run 5) is inside its 0.5%.
 
 9. Test
 =======

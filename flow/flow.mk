@@ -80,7 +80,7 @@ export STRIP_BLACKBOX_PARAMETERS
 
 define synthesis
 $(1)/stamps/synth: FORCE
-	$$(call stamp,$(3) $(FLOW_DIR)/$(2)/config.mk,$(SYNTH_DONT_USE))
+	$$(call stamp,$(3) $(FLOW_DIR)/$(2)/config.mk $(wildcard $(FLOW_DIR)/$(2)/synth_*.tcl),$(SYNTH_DONT_USE))
 
 $(1)/synth/$(2).v: $(1)/stamps/synth
 	@mkdir -p $(1)/logs $(1)/synth
@@ -401,4 +401,4 @@ check-floorplan: $(PARTITION_BUILD)/placed.odb $(TILE_BUILD)/placed.odb
 # configuration from the tile's power grid
 .PHONY: bumps
 bumps: $(TILE_BUILD)/power_grid.odb
-	INPUT=$< OUTPUT=$(PROJECT_DIR)/signoff/gemv_tile_bumps.toml $(OPENROAD) -no_init -exit $(FLOW_DIR)/bump_sources.tcl
+	INPUT=$< SETTINGS=$(FLOW_DIR)/gemv_tile/settings.tcl OUTPUT=$(PROJECT_DIR)/signoff/gemv_tile_bumps.toml $(OPENROAD) -no_init -exit $(FLOW_DIR)/bump_sources.tcl

@@ -57,11 +57,23 @@ if {$design eq "gemv_partition"} {
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_offset - 1.6}] -pitch $bump_pitch \
-        -offset [expr {$bump_offset - 0.8}]
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_offset - 1.6}] -pitch $bump_pitch \
-        -offset [expr {$bump_offset - 0.8}]
+
+    # M7 at a quarter of the old pitch, because it carries the partitions'
+    # current from the mesh to their M6 pins over up to 15 um
+    add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+        -pitch $m7_strap_pitch -offset $m7_strap_offset
+
+    # Each bump sits on a bundle of its net's straps on M8 and M9, held to the
+    # 2 um width limit. One stripe command takes both bundles, because
+    # pdngen drops a strap that lies within a few um of one from another
+    # command. Offsets place strap centres.
+    set bundle_nets  [concat [lrepeat $mesh_straps VSS] [lrepeat $mesh_straps VDD]]
+    set bundle_start [expr {$bump_offset - ($mesh_strap_width + $mesh_strap_spacing) * ($mesh_straps - 1) / 2.0}]
+    foreach layer {M8 M9} {
+        add_pdn_stripe -grid core -layer $layer -width $mesh_strap_width -spacing $mesh_strap_spacing \
+            -pitch $bump_pitch -offset $bundle_start -nets $bundle_nets
+    }
+
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -69,7 +81,7 @@ if {$design eq "gemv_partition"} {
     # V6 and V8 arrays at the default pitch break the cut spacing rules
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
     add_pdn_connect -grid core -layers {M7 M8}
-    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
     # SRAM supply pins on M4, reached by the core's M5 straps
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \

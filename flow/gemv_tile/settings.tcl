@@ -46,11 +46,21 @@ set partition_supply   M6
 # ----------------------------------------------------------------------------
 # Power mesh and bumps
 # ----------------------------------------------------------------------------
-# Bumps sit on a 50 um pitch with VSS offset by 25 um from VDD in both
-# directions. M8 and M9 straps run under every bump row and column.
+# Bumps sit on a 50 um pitch with VDD offset by 25 um from VSS in both
+# directions. Each bump row and column has a bundle of its net's straps on M8
+# and M9, and M7 runs dense enough to carry the partitions' current.
 
 set bump_pitch         50.0
-set bump_offset        25.0
+set bump_offset        12.5
+set bump_pad           15.0
+set mesh_straps        7
+set mesh_strap_width   2.0
+set mesh_strap_spacing 1.5
+set mesh_cut_pitch     0.456
+set m7_strap_width     0.544
+set m7_strap_spacing   0.806
+set m7_strap_pitch     2.7
+set m7_strap_offset    2.0
 
 # ----------------------------------------------------------------------------
 # Placement
