@@ -53,37 +53,54 @@ proc trunk_path {name x0 y0 x1 y1 input_net} {
     return $net
 }
 
-proc trunk_mean_arrival {pins} {
+# Slow-corner clock arrival at each pin (ps), from one timing update
+proc trunk_arrivals {pins} {
     set times {}
     sta::worst_slack_cmd max
     foreach pin $pins {
         set vertex [lindex [$pin vertices] 0]
+        set time ""
         dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-            if {[dict exists $corners slow]} { lappend times [expr {[dict get $corners slow] * 1e12}] }
+            if {[dict exists $corners slow]} { set time [expr {[dict get $corners slow] * 1e12}] }
         }
+        if {$time eq ""} { error "clock_trunk: no clock arrival at [get_full_name $pin]" }
+        lappend times $time
     }
+    return $times
+}
+
+proc trunk_mean_arrival {pins} {
+    set times [trunk_arrivals $pins]
     if {![llength $times]} { error "clock_trunk: no clock arrival at [llength $pins] pins" }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Mean insertion delay inside a block, the middle of the earliest and latest
-# clock tree paths of its slow timing view (ps)
-proc trunk_block_latency {master_name clock_pin} {
+# Earliest and latest clock tree paths inside a block, from its slow timing
+# view (ps)
+proc trunk_block_latencies {master_name clock_pin} {
     set views [lsearch -all -inline $::env(MACRO_LIBS_SLOW) */${master_name}_slow.lib]
     if {[llength $views] != 1} { error "clock_trunk: no single slow timing view of $master_name" }
     set file [open [lindex $views 0]]
     set text [read $file]
     close $file
     if {![regexp {pin\s*\(\s*"?} $text]} { error "clock_trunk: cannot read the view of $master_name" }
+    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} { error "clock_trunk: no time unit in the view" }
+    set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+    set times {}
     foreach side {min max} {
         set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
-        if {![regexp $pattern $text -> time($side)]} {
+        if {![regexp $pattern $text -> time]} {
             error "clock_trunk: the view of $master_name has no $side clock tree path"
         }
+        lappend times [expr {$time * $scale}]
     }
-    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} { error "clock_trunk: no time unit in the view" }
-    set mean [expr {($time(min) + $time(max)) / 2.0}]
-    return [expr {$unit eq "ns" ? $mean * 1000.0 : $mean}]
+    return $times
+}
+
+# Mean insertion delay inside a block (ps)
+proc trunk_block_latency {master_name clock_pin} {
+    lassign [trunk_block_latencies $master_name $clock_pin] early late
+    return [expr {($early + $late) / 2.0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -243,4 +260,164 @@ proc trunk_delay_stage {net x y index} {
     $inst setLocation [expr {int($x + $index * 1.0 * $dbu)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Balance on routed wires
+# ----------------------------------------------------------------------------
+# The trunk and the delay chain are sized on estimated wires, and the routed
+# trunk is slower. On the extracted wires of the routed level, early block
+# pins get delay stages, clock buffers whose registers would pass the
+# blocks' latest once moved to their mean are upsized, the chain gets stages
+# toward the blocks' mean while its registers stay within the blocks'
+# latest, and own register
+# groups well ahead of the blocks' latest get stages of their own. Nothing
+# is done to the latest arrival, so insertion delay does not grow. Every
+# edit is worked out from one timing of the extracted wires, because an
+# edited net loses its parasitics and would read early. A second ECO round
+# on extracted wires again takes up what remains.
+
+proc trunk_block_pins {} {
+    global block_master block_clock_pin
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $block_master} continue
+        lappend pins [sta::find_pin [$inst getName]/$block_clock_pin]
+    }
+    if {[llength $pins] != 4} { error "clock_trunk: four block clock pins expected, found [llength $pins]" }
+    return $pins
+}
+
+proc trunk_own_registers {clock_port} {
+    set registers {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock_port] {
+        if {[string match *_ASAP7_75t_* [get_name [[$pin instance] cell]]]} { lappend registers $pin }
+    }
+    return $registers
+}
+
+# Delay stages in series ahead of the given loads, at the first of them.
+# They are built in the database, because the resizer's insert_buffer
+# crashes on one load here (dpl::Opendp::pointOffMacro).
+proc trunk_pad_stages {name count loads} {
+    global trunk_pad_master
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $trunk_pad_master]
+    set first  [sta::sta_to_db_pin [lindex $loads 0]]
+    set box    [$first getBBox]
+    set iterms [lmap load $loads {sta::sta_to_db_pin $load}]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [[lindex $iterms 0] getNet]
+        set inst [odb::dbInst_create $block $master ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_${index}_clock]
+        $output setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+        set iterms [list [$inst findITerm A]]
+    }
+}
+
+proc trunk_report {clock_port label} {
+    global block_master block_clock_pin
+    set pins [trunk_arrivals [trunk_block_pins]]
+    foreach pin [trunk_block_pins] time $pins {
+        puts [format "clock_trunk: %s %s at %.1f ps" $label [get_full_name $pin] $time]
+    }
+    set times [trunk_arrivals [trunk_own_registers $clock_port]]
+    lassign [trunk_block_latencies $block_master $block_clock_pin] early late
+    puts [format "clock_trunk: %s own registers %.1f to %.1f ps, mean %.1f; blocks' registers %.1f to %.1f ps" $label \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [expr {[tcl::mathfunc::min {*}$pins] + $early}] [expr {[tcl::mathfunc::max {*}$pins] + $late}]]
+}
+
+proc trunk_balance {clock_port stage} {
+    global block_master block_clock_pin trunk_pad_delay trunk_skew_goal trunk_upsize
+    trunk_report $clock_port "$stage, before balance:"
+
+    # one timing of the block pins
+    lassign [trunk_block_latencies $block_master $block_clock_pin] early late
+    set pins      [trunk_block_pins]
+    set pin_times [trunk_arrivals $pins]
+    set pin_latest   [tcl::mathfunc::max {*}$pin_times]
+    set block_latest [expr {$pin_latest + $late}]
+    set block_mean   [expr {$pin_latest + ($early + $late) / 2.0}]
+
+    # The chain should move the own registers' mean to the blocks' mean.
+    # Registers that would then come after the blocks' latest get a stronger
+    # driver, one size a round. A new size keeps its net and its
+    # parasitics, so the registers are timed again after each round.
+    set registers [trunk_own_registers $clock_port]
+    set upsized {}
+    for {set round 0} {$round < 2} {incr round} {
+        set times [trunk_arrivals $registers]
+        set shift [expr {max(0.0, $block_mean - [tcl::mathop::+ {*}$times] / [llength $times])}]
+        set drivers {}
+        foreach pin $registers time $times {
+            if {$time + $shift <= $block_latest} continue
+            set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $trunk_upsize $master]} continue
+            dict set drivers [$inst getName] [list $inst [dict get $trunk_upsize $master]]
+        }
+        if {![dict size $drivers]} break
+        dict for {name change} $drivers {
+            lassign $change inst next
+            $inst swapMaster [[ord::get_db] findMaster $next]
+            dict set upsized $name 1
+        }
+    }
+    set times      [trunk_arrivals $registers]
+    set own_mean   [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set own_latest [tcl::mathfunc::max {*}$times]
+
+    # The edits below change nets, whose parasitics are then lost, so they
+    # all follow from the timing above.
+
+    # block pins up to the latest of them
+    set padded 0
+    foreach pin $pins time $pin_times {
+        set count [expr {int(round(($pin_latest - $time) / $trunk_pad_delay))}]
+        if {$count < 1} continue
+        trunk_pad_stages clock_trunk_pad_[string map {/ _} [get_full_name $pin]]_$stage $count [list $pin]
+        incr padded $count
+    }
+
+    # chain stages toward the blocks' mean, within the blocks' latest
+    set room  [expr {min($block_latest - $own_latest, $block_mean - $own_mean + $trunk_pad_delay / 2.0)}]
+    set chain [expr {max(0, int(floor($room / $trunk_pad_delay)))}]
+    if {$chain > 0} {
+        trunk_pad_stages clock_trunk_delay_$stage $chain [list [sta::find_pin clock_trunk_delay_0/A]]
+    }
+    set shift [expr {$chain * $trunk_pad_delay}]
+
+    # own register groups well ahead of the blocks' latest, at most two
+    # stages each
+    set floor [expr {$block_latest - $trunk_skew_goal}]
+    set groups {}
+    foreach pin $registers time $times {
+        set time [expr {$time + $shift}]
+        if {$time >= $floor} continue
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set count [expr {min(2, int(ceil(($floor - $time) / $trunk_pad_delay)))}]
+        if {[dict exists $groups $net]} {
+            lassign [dict get $groups $net] loads most
+            dict set groups $net [list [concat $loads [list $pin]] [expr {max($most, $count)}]]
+        } else {
+            dict set groups $net [list [list $pin] $count]
+        }
+    }
+    set index 0
+    dict for {net group} $groups {
+        lassign $group loads count
+        trunk_pad_stages clock_trunk_leaf_pad_${stage}_$index $count $loads
+        incr index
+    }
+    puts [format "clock_trunk: %s, %d pin stages, %d drivers upsized, %d chain stages, %d register groups padded below %.1f ps (of %.1f)" \
+        $stage $padded [dict size $upsized] $chain [dict size $groups] $floor $block_latest]
 }

@@ -65,6 +65,13 @@ set slew_margin 25
 set eco_hold_margin 8
 
 global_route -start_incremental
+
+# Clock balance on the extracted wires, ahead of repair
+if {$clock_trunk} {
+    source $::env(FLOW_DIR)/clock_trunk.tcl
+    trunk_balance core_clk eco_[expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "first"}]
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # The HB delay cells give hold repair more delay for their area than buffers.

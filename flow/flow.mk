@@ -157,7 +157,7 @@ $(PARTITION_BUILD)/abstract/gemv_partition.lef: $(PARTITION_BUILD)/abstract/gemv
 # ============================================================================
 # Arguments: level folder, design, stage environment, timing environment,
 # inputs of every stage, cell LEFs of the GDS, GDS files of the GDS, and the
-# database that the finish stage takes (routed, or eco after an ECO stage).
+# database that the finish stage takes (routed, or the last ECO round's).
 
 define backend
 $(1)/stamps/clock_tree: $(1)/placed.odb FORCE
@@ -315,10 +315,11 @@ TILE_TIMING  = $(TILE_ENV) CLOSURE=$(TILE_CLOSURE) $(TILE_LIBS)
 TILE_STAGE_INPUTS = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/gemv_tile/settings.tcl $(TILE_CLOSURE) \
     $(FLOW_DIR)/clock_trunk.tcl $(PROJECT_DIR)/constraints/gemv_tile.sdc $(TILE_VIEWS)_slow.lib $(TILE_VIEWS)_fast.lib
 
-$(eval $(call backend,$(TILE_BUILD),gemv_tile,$(TILE_ENV) CLOSURE=$(TILE_CLOSURE),$(TILE_TIMING),$(TILE_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_256).lef $(TILE_VIEWS).lef,$(CELL_GDS) $(PARTITION_FINAL).gds,eco))
+$(eval $(call backend,$(TILE_BUILD),gemv_tile,$(TILE_ENV) CLOSURE=$(TILE_CLOSURE),$(TILE_TIMING),$(TILE_STAGE_INPUTS),$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(SRAM_256).lef $(TILE_VIEWS).lef,$(CELL_GDS) $(PARTITION_FINAL).gds,eco_second))
 
 # ECO on the routed tile: parasitics extracted in a session of their own,
-# then slew and hold repair on them and a detailed route of what changed
+# then clock balance, slew and hold repair on them and a detailed route of
+# what changed
 $(TILE_BUILD)/stamps/extract: $(TILE_BUILD)/routed.odb FORCE
 	$(call stamp,$(TILE_BUILD)/routed.odb $(FLOW_DIR)/extract.tcl)
 
@@ -331,6 +332,20 @@ $(TILE_BUILD)/stamps/eco: $(TILE_BUILD)/routed.spef FORCE
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/stamps/eco
 	$(call openroad_stage,$(TILE_BUILD),eco,$(TILE_TIMING) INPUT=$(TILE_BUILD)/routed.odb SPEF=$(TILE_BUILD)/routed.spef \
 	    OUTPUT=$@ REPORTS=$(TILE_BUILD)/reports/eco,eco)
+
+# A second round on the first round's own wires, which its repair never saw
+$(TILE_BUILD)/stamps/extract_second: $(TILE_BUILD)/eco.odb FORCE
+	$(call stamp,$(TILE_BUILD)/eco.odb $(FLOW_DIR)/extract.tcl)
+
+$(TILE_BUILD)/eco.spef: $(TILE_BUILD)/stamps/extract_second
+	$(call openroad_stage,$(TILE_BUILD),extract,INPUT=$(TILE_BUILD)/eco.odb OUTPUT=$@,extract_second)
+
+$(TILE_BUILD)/stamps/eco_second: $(TILE_BUILD)/eco.spef FORCE
+	$(call stamp,$(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.spef $(FLOW_DIR)/eco.tcl $(TILE_STAGE_INPUTS))
+
+$(TILE_BUILD)/eco_second.odb: $(TILE_BUILD)/stamps/eco_second
+	$(call openroad_stage,$(TILE_BUILD),eco,$(TILE_TIMING) INPUT=$(TILE_BUILD)/eco.odb SPEF=$(TILE_BUILD)/eco.spef \
+	    OUTPUT=$@ REPORTS=$(TILE_BUILD)/reports/eco_second ECO_ROUND=second,eco_second)
 
 $(TILE_FINAL).gds: $(PARTITION_FINAL).gds
 

@@ -35,6 +35,20 @@ set trunk_delay_master     BUFx4_ASAP7_75t_SL
 set trunk_step             120.0
 set trunk_offset           3.0
 
+# Balance on extracted wires: stages of trunk_pad_master (about
+# trunk_pad_delay ps each at SS) where a block pin or the own registers'
+# mean is early, and where own registers arrive more than the skew goal
+# before the blocks' latest
+set trunk_pad_master         BUFx4_ASAP7_75t_SL
+set trunk_pad_delay          18.0
+set trunk_skew_goal          70.0
+
+# Next size of a clock buffer whose registers arrive after the blocks' latest
+set trunk_upsize             [dict create \
+    BUFx4_ASAP7_75t_SL  BUFx8_ASAP7_75t_SL \
+    BUFx8_ASAP7_75t_SL  BUFx12_ASAP7_75t_SL \
+    BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
