@@ -31,6 +31,7 @@ check-cases:
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/handoff.mk
 
 include scripts/checks.mk
 
@@ -38,18 +39,24 @@ include scripts/checks.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from RTL to GDS, the sign-off command on each, then the own
-# checks on the final databases and netlists. Each step runs even when an
-# earlier one fails, and the target fails if any did.
+# checks on the final databases and netlists. The partition's sign-off runs
+# beside the tile's build. Each step runs even when an earlier one fails,
+# and the target fails if any did. Both runs record their figures in
+# runs/signoff.csv.
 
 SIGNOFF_THREADS ?= 8
+PARTITION_SIGNOFF_THREADS ?= 6
 
 .PHONY: signoff
 signoff:
 	$(MAKE) FLOW_THREADS=$(SIGNOFF_THREADS) final-partition views-partition
-	$(MAKE) FLOW_THREADS=$(SIGNOFF_THREADS) final-tile
-	@status=0; \
-	signoff run signoff/gemv_partition.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/gemv_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
+	@status=0; mkdir -p $(BUILD_DIR)/logs; \
+	signoff run signoff/gemv_partition.toml --record -j $(PARTITION_SIGNOFF_THREADS) \
+	    > $(BUILD_DIR)/logs/signoff_partition.log 2>&1 & partition=$$!; \
+	$(MAKE) FLOW_THREADS=$(SIGNOFF_THREADS) final-tile || status=1; \
+	wait $$partition || status=1; \
+	cat $(BUILD_DIR)/logs/signoff_partition.log; \
+	signoff run signoff/gemv_tile.toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k checks check-chains-partition check-chains-tile \
 	    PARTITION_DB=$(PARTITION_FINAL).odb TILE_DB=$(TILE_FINAL).odb || status=1; \
 	exit $$status

@@ -97,7 +97,12 @@ if {$::sdc_mode eq "flow"} {
 # ----------------------------------------------------------------------------
 
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Timing views are written without drivers, because write_timing_model adds
+# the clock port's driver to every arc.
+if {![info exists ::sdc_abstract] || !$::sdc_abstract} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

@@ -51,10 +51,16 @@ step cases make --no-print-directory check-cases
 function_checks=$!
 
 # flow through placement, then early constraint checks on what was placed
+# The tile's synthesis needs nothing of the partition's, so it runs beside
+# the partition's placement
+step tile_synth make --no-print-directory FLOW_THREADS=2 synth-tile &
+tile_synth=$!
+
 step partition_place make --no-print-directory FLOW_THREADS=4 place-partition abstract-partition
 signoff_step partition_early signoff/gemv_partition.toml --early build/gemv_partition/placed.odb -j 2 \
     --out build/signoff/ci_partition_early
 # The tile is placed on the placed partition's abstract, not on routed views
+wait $tile_synth
 step tile_place make --no-print-directory FLOW_THREADS=4 PARTITION_VIEWS=abstract place-tile
 signoff_step tile_early signoff/gemv_tile.toml --early build/gemv_tile_early/placed.odb -D partition_views=abstract -j 2 \
     --out build/signoff/ci_tile_early

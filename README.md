@@ -106,6 +106,8 @@ The PDK is the ASAP7 kit as installed with the flow. Only `SIGNOFF PASS` from
 | `make checks` | own checks: SLVT share, hold buffers, flat clock and timing, unknown outputs, scan shift |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make bumps` | writes the bump feed points of the tile's IR analysis into `signoff/` |
+| `make handoff` | hand-off views of both levels from the final databases, each read back once: GDS, LEF, Liberty at slow, typical and fast, netlist with scan, SPEF, and the SDC of each mode |
+| `make scan-chains` | the 24 scan chains traced through the final databases into `build/handoff/scan_chains.rst` |
 
 `build/` holds every result and may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes.
