@@ -339,7 +339,7 @@ foreach slice $slices {
         dict lappend domains [lindex $unit 2] $unit
     }
     set runs [lmap domain [dict keys $domains] {list [weight_of [dict get $domains $domain]] [dict get $domains $domain]}]
-    lappend chains [concat {*}[lmap run [lsort -integer -decreasing -stable -index 0 $runs] {lindex $run 1}]]
+    lappend chains [concat {*}[lmap run [lsort -integer -decreasing -index 0 $runs] {lindex $run 1}]]
 }
 
 # ----------------------------------------------------------------------------
