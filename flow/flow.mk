@@ -412,6 +412,17 @@ check-floorplan: $(PARTITION_BUILD)/placed.odb $(TILE_BUILD)/placed.odb
 	$(call check_chains,gemv_partition,$(PARTITION_BUILD),placed)
 	$(call check_chains,gemv_tile,$(TILE_BUILD),placed)
 
+# Maps of the tile's static drop from its last sign-off run, with the worst
+# point marked, into doc/images
+TILE_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/gemv_tile
+
+.PHONY: ir-maps
+ir-maps:
+	for net in VDD VSS; do \
+	    python3 $(FLOW_DIR)/ir_map.py $(TILE_SIGNOFF_DIR)/ir/$$net.voltage.csv $(TILE_SIGNOFF_DIR)/layout/final.def 0.7 \
+	        $(PROJECT_DIR)/doc/images/gemv_tile_ir_$$(echo $$net | tr A-Z a-z).png || exit 1; \
+	done
+
 # Bump feed points for the tile's IR analysis, written into the sign-off
 # configuration from the tile's power grid
 .PHONY: bumps
