@@ -207,6 +207,10 @@ $(1)/final/$(2).gds: $(1)/final/$(2).def $(1)/final/$(2).odb
 $(1)/final/$(2).png: $(1)/final/$(2).odb
 	INPUT=$$< OUTPUT=$$@ WIDTH=1600 ROUTES=1 $(OPENROAD) -python -exit $(FLOW_DIR)/image.py > $(1)/logs/image_final.log 2>&1
 
+# The clock trunk alone, routed
+$(1)/final/$(2)_trunk.png: $(1)/final/$(2).odb
+	INPUT=$$< OUTPUT=$$@ WIDTH=1600 NETS='clock_trunk*' $(OPENROAD) -python -exit $(FLOW_DIR)/image.py > $(1)/logs/image_trunk.log 2>&1
+
 # Stage reports: area, Vt mix, clock latencies, hold buffers and slack
 $(1)/stamps/report_clock_tree: $(1)/clock_tree.odb FORCE
 	$$(call stamp,$(1)/clock_tree.odb $(FLOW_DIR)/report.tcl $(5),CLOCK_TREE=1)

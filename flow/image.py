@@ -3,6 +3,7 @@
 # PNG picture of a placed or routed level
 # ============================================================================
 
+import fnmatch
 import os
 import struct
 import sys
@@ -59,8 +60,12 @@ def frame(box, color):
 # Supply straps from M5 up
 # ----------------------------------------------------------------------------
 
+# NETS (a pattern) draws only the routes of the nets it matches, without
+# the straps
+net_pattern = os.environ.get("NETS", "")
+
 for net in block.getNets():
-    if not net.isSpecial():
+    if not net.isSpecial() or net_pattern:
         continue
     for wire in net.getSWires():
         for shape in wire.getWires():
@@ -99,11 +104,15 @@ ROUTE_COLORS = {
     "M4": (230, 170, 90),
     "M5": (60, 90, 230),
     "M6": (220, 60, 60),
+    "M7": (40, 170, 40),
 }
 
-if os.environ.get("ROUTES") == "1":
+if os.environ.get("ROUTES") == "1" or net_pattern:
+    grow = 1 if net_pattern else 0
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
+            continue
+        if net_pattern and not fnmatch.fnmatch(net.getName(), net_pattern):
             continue
         paths = odb.dbWirePathItr()
         paths.begin(net.getWire())
@@ -116,7 +125,7 @@ if os.environ.get("ROUTES") == "1":
                     continue
                 color = ROUTE_COLORS.get(shape.getTechLayer().getName())
                 if color:
-                    fill(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), color)
+                    fill(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), color, grow)
 
 # ----------------------------------------------------------------------------
 # Macro pins and ports
