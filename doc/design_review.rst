@@ -79,7 +79,13 @@ it these results. Shift-mode timing passed in the partition's sign-off run
 and in the tile's run 7, and the scan shift simulation passed through all
 24 chains of the final netlists (L4). The sign-off IR analysis at the top
 counted each partition with the 32.9 mW of its own run (R2, B3) and found
-6.05% of drop against 1.9%, which is open. The top's hold buffers came to
-14.1% of its cell area against 10% (B4), also open, because the partitions'
-registers are clocked later than the top's at the fast corner, which moves
-the hold repair to the bank inputs.
+6.05% of drop against 1.9%. The top's hold buffers came to 14.1% of its
+cell area against 10% (B4).
+
+In run 9, a clean rebuild of both levels, the top's grid was sized from a
+drop budget, and the top's ``ir`` report read 1.24% on VDD and 1.02% on VSS
+with a total of 163 mW, the tile's whole power with each partition's
+32.89 mW in it (R2, B3). The top's hold buffers came to 10.99% of its cell
+area (B4), still over 10%. Three quarters of them hold the ``act_data`` and
+bank input ports against their budgets, so the SRAM inputs that B4 named
+are no longer the main share.

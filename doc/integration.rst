@@ -17,9 +17,18 @@ logic. ``core_clk`` enters at the northeast corner from the base die's clock
 spine. Every other pin is on the west edge, where the channel's controller,
 fabric and test access are expected.
 
-The tile uses M1 to M7 for signals. M8 and M9 carry the power mesh and must
-be fed from bumps on a 50 um pitch, VDD and VSS offset by 25 um. Nothing of
-the channel may route over the tile on M1 to M7.
+The tile uses M1 to M7 for signals. M8 and M9 carry the power mesh, a
+bundle of seven 2 um straps under every bump row and column, and must be fed
+from bumps on a 50 um pitch: VSS at 12.5 + 50i um from the core's corner in
+both directions and VDD 25 um further (``signoff/gemv_tile_bumps.toml``
+lists each bump's feed points). Nothing of the channel may route over the
+tile on M1 to M7.
+
+At the workload the tile draws 162.7 mW at TT, 131.6 mW of it in the four
+partitions (run 9). The static drop is 0.25% inside a partition and 1.24%
+on VDD and 1.02% on VSS at the top, against shares of 0.5% and 1.9%. Power
+and drop rest on the typical-only SRAM views with the specified macro power
+added, and are estimates.
 
 2. Clocks and resets
 ====================
@@ -27,7 +36,9 @@ the channel may route over the tile on M1 to M7.
 The three clocks are asynchronous to each other, and every crossing is
 inside the tile. ``core_clk`` must arrive at the corner pin with the latency
 that the channel logic expects, because the port budgets count from the mean
-arrival at the tile's port registers (at most 600 ps after the pin).
+arrival at the tile's port registers (at most 600 ps after the pin). In
+run 9 the flat insertion delay from the pin to any flop is 546.1 ps at SS
+and 374.0 ps at FF, with a skew of 79.3 and 49.0 ps.
 
 ``core_rst_n`` and ``trst_n`` may be asserted and released at any time.
 ``fabric_rst_n`` must be released on a rising edge of ``fabric_clk``, as
@@ -77,8 +88,9 @@ overlaps the running GEMV.
 =======
 
 Scan uses ``test_mode`` (1 during scan test), ``scan_enable`` and the 24
-chains on ``scan_in`` and ``scan_out``. The chain definitions are delivered
-with the layout. Shift runs at 100 MHz on ``core_clk`` and ``fabric_clk``,
+chains on ``scan_in`` and ``scan_out``. The chain definitions (ports,
+lengths, clocks and lockup latches) of run 9 are in the scan chain
+document, written by ``make scan-chains``. Shift runs at 100 MHz on ``core_clk`` and ``fabric_clk``,
 which must be in phase, because one of the top chains passes from core
 registers into the fabric registers through a lockup latch and ends there.
 The TAP is not on any chain. Memory BIST is started and read either through
@@ -88,20 +100,24 @@ the TAP (``BIST_CONTROL``, ``BIST_STATUS``) or through AHB-Lite
 6. Hand-off files
 =================
 
-``make signoff`` builds every file below from the repository and the
-installed tools. Each level's files are written to ``build/LEVEL/final/``,
-and the partition's timing views to the same folder.
+``make handoff`` builds the views below for each level from its final
+database into ``build/handoff/LEVEL/``, after ``make signoff`` or the flow
+targets, and reads each back once: the LEF and Liberty in OpenROAD, the
+netlist with its SPEF under each mode's SDC in OpenSTA. A view that cannot
+be built or read fails the target.
 
 ========================  ===================================================
 File                      Contents
 ========================  ===================================================
 ``LEVEL.gds``             layout, with the kit's cells merged (the SRAMs are
                           empty cells)
-``LEVEL.odb``, ``.def``   routed database
-``LEVEL.v``               netlist, without taps and fill
-``LEVEL.spef``            parasitics from the flow's extraction
-``gemv_partition.lef``    abstract of the partition
-``gemv_partition_*.lib``  partition timing views, slow, typical and fast
-``scan_chains.txt``       chain definitions of each level (``build/LEVEL/``)
-``constraints/*.sdc``     constraints of each level, every mode
+``LEVEL.lef``             abstract
+``LEVEL_slow.lib`` and    timing model at each corner, each written in a
+``_typical``, ``_fast``   session of its own
+``LEVEL.v``               netlist with scan, without taps and fill
+``LEVEL.spef``            parasitics; the kit's extraction rules hold one
+                          corner, so one SPEF serves all three
+``LEVEL_MODE.sdc``        constraints of each mode (func, shift, capture,
+                          bist)
+``scan_chains.rst``       the 24 chain definitions
 ========================  ===================================================

@@ -187,8 +187,13 @@ bd00117) gave the same mutant and coverage figures, and a function run of
 the partition on bd00117 passed bench, coverage, mutants and the gate-level
 runs. The bars are
 26 of 30 and 14 of 20 for the mutants, 90% for lines and branches, and 40 s
-for the runs together. The simulation time is the sum over the eleven runs,
-as ``signoff`` reports it. The first tile trial had the lane infinities in
+for the runs together. The simulation time is the sum over the eleven runs
+of that testbench, as ``signoff`` reports it. The ``register_map`` run came
+later. With it, the sign-off runs of run 9 (commit fcd0fe1) gave the tile
+28 of 30 and 17 of 20 mutants, 100% of lines and 99.6% of branches, and the
+partition 29 of 30, 20 of 20, 100% and 98.7%, the same as before. A
+function run of commit fcd0fe1 at four threads took 316 s for the tile's
+bench check, build included. The first tile trial had the lane infinities in
 the vector of the infinities data, where the rows no longer depended on the
 infinities of lanes 3 and 12, and two mutants there survived. The lanes data
 replaced that vector. The five tile survivors are listed in section 7.

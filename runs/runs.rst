@@ -35,6 +35,9 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 7    fd1c310  gemv_tile       ECO, routed   +30.1     0         +0.4       0         0    2,418
 7    fd1c310  gemv_tile       sign-off      +45.3     0         +0.4       0         0    2,418
 8    788b056  gemv_tile       ECO, routed   +30.1     0         +0.9       0         0    2,419
+9    fcd0fe1  gemv_partition  sign-off      +30.0     0         +1.5       0         0    3,826
+9    fcd0fe1  gemv_tile       ECO, routed   +24.1     0         +8.3       0         0    2,319
+9    fcd0fe1  gemv_tile       sign-off      +68.0     0         +7.7       0         0    2,319
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 The records are:
@@ -44,3 +47,4 @@ The records are:
 * run 3: ``003_first_signoff.rst``
 * runs 4 and 5: ``004_partition_pass_tile_routed.rst``
 * runs 6 to 8: ``005_tile_eco_signoff.rst``
+* run 9, the clean ``make signoff``: ``006_closure_clean_run.rst``

@@ -10,73 +10,63 @@ JTAG TAP, memory BIST for all 19 SRAMs, and full scan.
 
 ![Routed tile](doc/images/gemv_tile_routed.png)
 
-The routed tile (run 8): four partitions along the south edge, the three
+The routed tile (run 9): four partitions along the south edge, the three
 256 x 256 SRAMs in the top band, the top's logic between them and along the
 band's south edge.
 
 The specification is in `doc/` (reStructuredText): the block specification
-with its floorplan and clocking, the interface (ports, registers, protocols
-and resets), the arithmetic, verification, the design review, and
-integration notes.
+with its floorplan, clocking and IR budget, the interface (ports, registers,
+protocols and resets), the arithmetic, verification, the design review,
+integration notes, and the scan chain definitions.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with scan,
-and the `signoff` command has run on both. The partition's run gave
-`SIGNOFF PASS` (run 5, commit a7bfb2a). The tile's latest run (run 7) is
-given below with every check that it failed. Each miss is listed in
-`signoff/pending` with its figure. The RTL is frozen at commit a7bfb2a
-(section below).
+Both levels give `SIGNOFF PASS` in run 9, a `make signoff` from a clean
+clone of commit fcd0fe1 with an empty `build/`. One own check still misses
+its target: the tile's hold buffers take 10.99% of its cell area against
+10%. The design is therefore **not yet signed off**; the miss stands in
+`signoff/pending`. The RTL is frozen at commit a7bfb2a (section below).
 
-The table below gives each target against the latest measurement, with the
-run that made it. Runs are recorded in `runs/`.
+The table below gives each target against run 9, unless another run is
+named. Runs are recorded in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained throughput | at least 60.8 MAC/cycle (95%) | 61.88 MAC/cycle | bench `workload`, commit bd00117 |
+| Sustained throughput | at least 60.8 MAC/cycle (95%) | 61.88 MAC/cycle (96.7%) | bench `workload` |
 | Lanes per partition | 8 to 16 | 16 | bench `workload` |
-| Partition cells at synthesis | about 25,000 planned | 24,512 | run 5 |
-| Setup, every mode, SS, extracted | closed | partition +30.0 ps; tile +45.3 ps | sign-off, runs 5 and 7 |
-| Hold, every mode, FF, extracted | closed | partition +1.5 ps; tile +0.4 ps | sign-off, runs 5 and 7 |
-| Flat setup and hold, every mode | closed | run 6: setup +54.3 ps, hold -2.2 ps; run 7: setup -75.8 ps, hold +0.4 ps (open) | own check, runs 6 and 7 |
-| Core insertion delay, flat | at most 600 ps | 567.6 ps | own check, run 7 |
-| Core clock skew, flat | at most 100 ps | 114.4 ps (open) | own check, run 7 |
-| SLVT share | at most 28% of cells | partition 23.2%, tile 11.7% | own check, runs 5 and 6 |
-| Hold buffers | at most 10% of cell area | partition 5.99%, tile 14.39% (open) | own check, runs 5 and 7 |
-| Scan chains | 24, at most 1,200 flops, within 5% a level | 24; 743/744 in the partitions, 704/705 at the top | own check, runs 5 and 6 |
-| Scan shift, final netlists | every chain | 24 of 24 chains pass | own check, run 6 |
-| Control outputs known after reset | no unknown | 7 of 7 known | own check, run 6 |
-| BIST on the final netlist | passes, flags a stuck bit in each SRAM shape | `bist_tap`, `bist_stuck64` and `bist_stuck256` pass on both final netlists | sign-off gate-level runs, runs 5 and 6 |
-| Static IR drop at the workload | partition 0.5%, tile 1.9% (3% at 1.25 x power) | partition 0.25%; tile 6.05% VDD, 4.94% VSS (open) | sign-off, runs 5 and 6 |
-| DRC and LVS | clean | both levels pass | sign-off, runs 5 and 6 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | sign-off, commit bd00117 |
-| Coverage | 90% of lines and branches | tile 100% and 99.6%, partition 100% and 98.7% | sign-off, commit bd00117 and run 5 |
+| Partition cells at synthesis | about 25,000 planned | 24,512 | run 9 |
+| Setup, every mode, SS, extracted | closed | partition +30.0 ps; tile +68.0 ps | sign-off |
+| Hold, every mode, FF, extracted | closed | partition +1.5 ps; tile +7.7 ps | sign-off |
+| Flat setup and hold, every mode | closed | setup +37.0 ps (SS), hold +4.3 ps (FF) | own check |
+| Core insertion delay, flat | at most 600 ps | 546.1 ps (SS), 374.0 ps (FF) | own check |
+| Core clock skew, flat | at most 100 ps | 79.3 ps (SS), 49.0 ps (FF) | own check |
+| SLVT share | at most 28% of cells | partition 23.2%, tile 12.7% | own check |
+| Hold buffers | at most 10% of cell area | partition 5.99%, tile 10.99% (open) | own check |
+| Scan chains | 24, at most 1,200 flops, within 5% a level | 24; 743/744 in the partitions, 701/702 at the top | own check; scan chain document |
+| Scan shift, final netlists | every chain | 24 of 24 chains pass (5 in the partition alone) | own check |
+| Control outputs known after reset | no unknown | 7 of 7 known in all 400 samples | own check |
+| BIST on the final netlist | passes, flags a stuck bit in each SRAM shape | `bist_tap`, `bist_stuck64`, `bist_stuck256` and `register_map` pass on the final netlists of both levels, from four start states each | sign-off gate-level runs |
+| Static IR drop at the workload | partition 0.5%, tile 1.9% (3% at 1.25 x power) | partition 0.25%; tile 1.24% VDD, 1.02% VSS | sign-off |
+| DRC and LVS | clean | both levels pass | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | sign-off |
+| Coverage | 90% of lines and branches | tile 100% and 99.6%, partition 100% and 98.7% | sign-off |
+| Outline | partition at most 10,300 um2, tile 104,500 um2 | 10,088 and 102,387 um2 | sign-off goals |
 
-The tile's latest sign-off run (run 7, commit fd1c310) passed 26 checks,
-slack among them in every mode and corner (+0.4 ps of hold at FF), and
-failed two. With the own checks' misses they stand in `signoff/pending`:
+Of the tile's 3,075 hold cells, 1,294 sit on `act_data`'s paths to the
+vector loader, 1,039 on the bank ports' paths into the partitions and about
+700 on paths inside the tile. The port budgets count from the mean clock
+arrival of all core_clk registers, and the hold cells imply that those
+port registers are clocked after the mean (not measured separately). The
+ECO now balances the trunk on extracted wires in two rounds, which brought
+the flat skew from 114.4 to 79.3 ps and the hold cells from 14.39% to
+10.99%. Details and the next attempt are in the
+record of run 9 ("Run 9: tile grid, trunk balance, rtl matching and the
+clean run", sections 5 and 6).
 
-* IR drop: 6.05% on VDD and 4.94% on VSS against 1.9%, worst at the
-  partitions' supply pins. The partitions draw 132 of the tile's 163 mW
-  through the tile's M7 straps (0.544 um wide, 10.8 um apart), which carry
-  it from the M8 and M9 mesh to the partitions' M6 pins.
-* Electrical: 13 pins over the 0.32 ns slew limit at SS, on the vector
-  loader's long nets after the ECO's detailed route. Run 7's flat check
-  also found an HB delay cell used as a wire buffer on the ``scan_in[15]``
-  path (-75.8 ps of flat setup). Run 8 (commit 788b056) keeps the HB cells
-  out of slew repair and has had no sign-off run. The database in `build/`
-  is run 8.
-* rtl (open, listed): registers that synthesis merged, renamed or
-  re-encoded are not matched against the RTL. Equivalence of the final against the synthesized
-  netlist passes, and all 22 gate-level runs pass.
-* Own checks: flat skew 114.4 ps and hold buffers 14.4% of the tile's
-  cell area (run 7).
-
-The skew, the hold buffers and most of the ECO's work have one cause: the
-trunk's delay chain balances the tile's registers against the partitions'
-on estimated wires, and the routed trunk is slower. Open work, in order: a
-tile grid that feeds the partitions (denser, wider M7 over them), the trunk
-balanced on routed wires, then the tile built again and signed off.
+Figures of the plan that are no targets of the specification: the
+partition's own insertion delay is 276.8 ps at most and 254.0 ps on mean
+against its 250 ps budget, and at the clock-tree stage the SRAM clock pins
+lead their driving registers by 20 to 34 ps against the planned 50 ps.
 
 ## RTL freeze
 
@@ -106,6 +96,7 @@ The PDK is the ASAP7 kit as installed with the flow. Only `SIGNOFF PASS` from
 | `make checks` | own checks: SLVT share, hold buffers, flat clock and timing, unknown outputs, scan shift |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make bumps` | writes the bump feed points of the tile's IR analysis into `signoff/` |
+| `make ir-maps` | maps of the tile's static drop from its last sign-off run, worst point marked, into `doc/images/` |
 | `make handoff` | hand-off views of both levels from the final databases, each read back once: GDS, LEF, Liberty at slow, typical and fast, netlist with scan, SPEF, and the SDC of each mode |
 | `make scan-chains` | the 24 scan chains traced through the final databases into `build/handoff/scan_chains.rst` |
 
