@@ -26,9 +26,8 @@ clone of commit fcd0fe1 with an empty `build/`. One own check still misses
 its target: the tile's hold buffers take 10.99% of its cell area against
 10%. The design is therefore **not yet signed off**; the miss stands in
 `signoff/pending`. The RTL is frozen at commit a7bfb2a (section below).
-Commits after fcd0fe1 change documents, pictures, the IR map and trunk
-picture scripts and the chain table's header, and nothing that the flow or
-sign-off reads.
+Commits after fcd0fe1 change documents, the picture scripts and the chain
+table's header, and nothing that a layout or a sign-off run reads.
 
 The table below gives each target against run 9, unless another run is
 named. Runs are recorded in `runs/`.
