@@ -209,6 +209,11 @@ its east half on M6, and each reroute of the trunk's middle net moves the
 split. A pad stage is 18 ps, so a rounded gap of half a stage flips the
 order, as the two rounds did here.
 
+``make handoff`` on run 9's databases, in the clean clone, built every
+view of both levels and read each back without a failure; the read-back
+timed the tile at +67.8 ps setup and +26.6 ps hold at the slow corner in
+every mode, on the flow's own extraction.
+
 The tile's hold cells fell from 14.39% to 10.99%, still over 10%. Each of
 the 3,075 hold cells of run 9 was traced back through hold cells and
 buffers to the first driver that is neither:
