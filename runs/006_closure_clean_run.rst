@@ -249,7 +249,13 @@ had 4,391 hold cells, 2,207 of them on the bank ports.
   next attempt measures the hold slack behind every hold cell on the
   extracted wires and removes the cells that the slack allows, endpoint by
   endpoint, and fixes the trunk's layers with a non-default rule so that
-  reroutes do not move the split.
+  reroutes do not move the split. A first count on run 9's final database
+  and the flow's extraction, with the flow's constraints (scan enable free,
+  so shift paths are counted): of 3,075 hold cells in 1,998 chains, 2,146
+  (187 um2 of 255 um2) could go while every chain keeps 10 ps of hold slack
+  at the fast corner. The count takes each chain's slack and cell delays
+  from one timing and ignores what a removal does to the wires, so it is an
+  upper bound, and nothing was removed.
 * The partition's own insertion delay is 276.8 ps at most (mean 254.0 ps)
   against its 250 ps budget, and the SRAM clock pins lead their driving
   registers by 20 to 34 ps at the clock-tree stage against the planned
