@@ -17,7 +17,8 @@ band's south edge.
 The specification is in `doc/` (reStructuredText): the block specification
 with its floorplan, clocking and IR budget, the interface (ports, registers,
 protocols and resets), the arithmetic, verification, the design review,
-integration notes, and the scan chain definitions.
+integration notes, the scan chain definitions, and the scan and BIST results
+of run 9 on the final netlists.
 
 ## Status
 
