@@ -67,9 +67,18 @@ set eco_hold_margin 8
 global_route -start_incremental
 
 # Clock balance on the extracted wires, ahead of repair
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "first"}]
 if {$clock_trunk} {
     source $::env(FLOW_DIR)/clock_trunk.tcl
-    trunk_balance core_clk eco_[expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "first"}]
+    trunk_balance core_clk eco_$eco_round
+}
+
+# The stages before repaired hold on estimated wires and clocks. In the
+# first round, hold cells whose chain keeps hold_recovery_margin ps of slack
+# without them go, and the repair below puts back what the new wires need.
+if {$eco_round eq "first"} {
+    source $::env(FLOW_DIR)/hold_recovery.tcl
+    hold_recovery $hold_recovery_margin
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

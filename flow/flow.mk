@@ -331,7 +331,7 @@ $(TILE_BUILD)/routed.spef: $(TILE_BUILD)/stamps/extract
 	$(call openroad_stage,$(TILE_BUILD),extract,INPUT=$(TILE_BUILD)/routed.odb OUTPUT=$@,extract)
 
 $(TILE_BUILD)/stamps/eco: $(TILE_BUILD)/routed.spef FORCE
-	$(call stamp,$(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed.spef $(FLOW_DIR)/eco.tcl $(TILE_STAGE_INPUTS))
+	$(call stamp,$(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_recovery.tcl $(TILE_STAGE_INPUTS))
 
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/stamps/eco
 	$(call openroad_stage,$(TILE_BUILD),eco,$(TILE_TIMING) INPUT=$(TILE_BUILD)/routed.odb SPEF=$(TILE_BUILD)/routed.spef \
@@ -345,7 +345,7 @@ $(TILE_BUILD)/eco.spef: $(TILE_BUILD)/stamps/extract_second
 	$(call openroad_stage,$(TILE_BUILD),extract,INPUT=$(TILE_BUILD)/eco.odb OUTPUT=$@,extract_second)
 
 $(TILE_BUILD)/stamps/eco_second: $(TILE_BUILD)/eco.spef FORCE
-	$(call stamp,$(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.spef $(FLOW_DIR)/eco.tcl $(TILE_STAGE_INPUTS))
+	$(call stamp,$(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_recovery.tcl $(TILE_STAGE_INPUTS))
 
 $(TILE_BUILD)/eco_second.odb: $(TILE_BUILD)/stamps/eco_second
 	$(call openroad_stage,$(TILE_BUILD),eco,$(TILE_TIMING) INPUT=$(TILE_BUILD)/eco.odb SPEF=$(TILE_BUILD)/eco.spef \

@@ -43,6 +43,10 @@ set trunk_pad_master         BUFx4_ASAP7_75t_SL
 set trunk_pad_delay          18.0
 set trunk_skew_goal          70.0
 
+# Slack that a chain of hold cells must keep when the ECO removes some of
+# them (ps)
+set hold_recovery_margin     15.0
+
 # Next size of a clock buffer whose registers arrive after the blocks' latest
 set trunk_upsize             [dict create \
     BUFx4_ASAP7_75t_SL  BUFx8_ASAP7_75t_SL \
