@@ -263,3 +263,36 @@ had 4,391 hold cells, 2,207 of them on the bank ports.
   were.
 * The tile's DRC ran on 212 of the die's 1,058 windows, as the command
   samples them.
+
+7. Hold recovery, a trial after run 9
+=====================================
+
+After run 9 the ECO's first round gained a step that removes hold cells
+whose chain keeps 15 ps of hold slack without them, from one timing of the
+extracted wires, before its hold repair puts back what the new wires need.
+Both ECO rounds were run with it on run 9's routed database (commit of the
+step: see the run table; no sign-off run)::
+
+   hold_recovery: 1095 of the hold cells in 950 chains removed
+   [INFO RSZ-0046] Found 1484 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1451 hold buffers.
+   eco: 392 cells added, 3275 nets to reroute
+
+The second round then found 70 endpoints, as in run 9. The own checks on
+the result, with the flow's extraction of the tile and sign-off's of the
+partition, read as follows.
+
+==========================  ==============  ==============  ==========
+Figure                      Run 9           Trial           Limit
+==========================  ==============  ==============  ==========
+Tile hold buffers           10.99%          9.73%           10%
+Hold cells                  3,075           2,445
+Flat setup, SS              +37.0 ps        +54.0 ps        closed
+Flat hold, FF               +4.3 ps         +0.4 ps         closed
+Flat insertion, SS          546.1 ps        546.8 ps        600 ps
+Flat skew, SS               79.3 ps         77.5 ps         100 ps
+==========================  ==============  ==============  ==========
+
+The flat hold slack is thin, on the flow's extraction rather than
+sign-off's, so the trial is not a result until a clean run with the step
+signs off.

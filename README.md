@@ -28,7 +28,10 @@ its target: the tile's hold buffers take 10.99% of its cell area against
 10%. The design is therefore **not yet signed off**; the miss stands in
 `signoff/pending`. The RTL is frozen at commit a7bfb2a (section below).
 Commits after fcd0fe1 change documents, the picture scripts and the chain
-table's header, and nothing that a layout or a sign-off run reads.
+table's header, and one flow step: the ECO's first round now removes hold
+cells that the extracted slack no longer needs. A trial of that step on
+run 9's routed database gave 9.73% of hold cells, flat setup +54.0 ps and
+flat hold +0.4 ps on the flow's extraction; it has had no sign-off run.
 
 The table below gives each target against run 9, unless another run is
 named. Runs are recorded in `runs/`.
