@@ -269,9 +269,9 @@ had 4,391 hold cells, 2,207 of them on the bank ports.
 
 After run 9 the ECO's first round gained a step that removes hold cells
 whose chain keeps 15 ps of hold slack without them, from one timing of the
-extracted wires, before its hold repair puts back what the new wires need.
-Both ECO rounds were run with it on run 9's routed database (commit of the
-step: see the run table; no sign-off run)::
+extracted wires, before its hold repair puts back what the new wires need
+(commit e242f95). Both ECO rounds were run with it on run 9's routed
+database, with no sign-off run::
 
    hold_recovery: 1095 of the hold cells in 950 chains removed
    [INFO RSZ-0046] Found 1484 endpoints with hold violations.
