@@ -99,11 +99,28 @@ $(HANDOFF_DIR)/scan_chains.rst: $(HANDOFF_DIR)/stamps/scan_chains
 	@mv -f $@.next $@
 
 # ----------------------------------------------------------------------------
+# Pin map
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/stamps/pin_map: FORCE
+	@for file in $(TILE_FINAL).odb $(PARTITION_FINAL).odb; do [ -f $$file ] || { echo "pin-map: no $$file"; exit 1; }; done
+	$(call stamp,$(TILE_FINAL).odb $(PARTITION_FINAL).odb $(PROJECT_DIR)/scripts/pin_map.tcl)
+
+$(HANDOFF_DIR)/pin_map.rst: $(HANDOFF_DIR)/stamps/pin_map
+	@mkdir -p $(HANDOFF_DIR)/logs
+	env INPUTS="$(TILE_FINAL).odb $(PARTITION_FINAL).odb" OUTPUT=$@.next \
+	    $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/pin_map.tcl > $(HANDOFF_DIR)/logs/pin_map.log 2>&1 || \
+	    { tail -n 20 $(HANDOFF_DIR)/logs/pin_map.log; rm -f $@.next; exit 1; }
+	@mv -f $@.next $@
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff scan-chains
+.PHONY: handoff scan-chains pin-map
 
 scan-chains: $(HANDOFF_DIR)/scan_chains.rst
 
-handoff: $(HANDOFF_DIR)/reports/gemv_partition_check.txt $(HANDOFF_DIR)/reports/gemv_tile_check.txt scan-chains
+pin-map: $(HANDOFF_DIR)/pin_map.rst
+
+handoff: $(HANDOFF_DIR)/reports/gemv_partition_check.txt $(HANDOFF_DIR)/reports/gemv_tile_check.txt scan-chains pin-map
