@@ -17,17 +17,17 @@ gemv_partition,wire_length_um,121982
 gemv_tile,bench_cycles,2619
 gemv_tile,bench_lanes,16
 gemv_tile,bench_macs_per_cycle,61.88
-gemv_tile,cell_area_um2,2318.91
+gemv_tile,cell_area_um2,2286.54
 gemv_tile,core_area_um2,101655
 gemv_tile,die_area_um2,102387
 gemv_tile,excepted_endpoints,2550
 gemv_tile,exceptions,17
-gemv_tile,hold_slack_ns,0.007701
+gemv_tile,hold_slack_ns,0.00802
 gemv_tile,mac_utilization,0.966875
 gemv_tile,max_delays_ns,11.176
 gemv_tile,period_ns,1.176
-gemv_tile,power_mw,162.696
-gemv_tile,setup_slack_ns,0.067997
+gemv_tile,power_mw,162.601
+gemv_tile,setup_slack_ns,0.068004
 gemv_tile,synth_cells,11158
 gemv_tile,timed_endpoints,38355
-gemv_tile,wire_length_um,402835
+gemv_tile,wire_length_um,402748
