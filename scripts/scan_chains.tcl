@@ -10,13 +10,13 @@ set output $::env(OUTPUT)
 
 # Chains that pass through a hardened partition are traced on through the
 # partition's own database, read beside the level's
-set sources [list [file normalize $::env(INPUT)]]
+set sources [list [file join [pwd] $::env(INPUT)]]
 set partition_block ""
 if {[info exists ::env(PARTITION_INPUT)] && $::env(PARTITION_INPUT) ne ""} {
     set partition_db [odb::dbDatabase_create]
     odb::read_db $partition_db $::env(PARTITION_INPUT)
     set partition_block [[$partition_db getChip] getBlock]
-    lappend sources [file normalize $::env(PARTITION_INPUT)]
+    lappend sources [file join [pwd] $::env(PARTITION_INPUT)]
 }
 
 # ----------------------------------------------------------------------------
@@ -249,10 +249,10 @@ proc literal {text} {
     return [expr {$text eq "" ? "none" : "``$text``"}]
 }
 
-# Sources inside the project are named from its root
-set project [file normalize [file join [file dirname [info script]] ..]]
-set names [lmap source $sources {
-    set path [file normalize $source]
+# Sources inside the project are named from its root, without following
+# a build folder that is a link
+set project [file dirname [file normalize [file dirname [info script]]]]
+set names [lmap path $sources {
     expr {[string first $project/ $path] == 0 ? [string range $path [string length $project/] end] : $path}
 }]
 
