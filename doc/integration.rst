@@ -7,66 +7,150 @@
 Tilapia-GEMV integration notes
 ================================
 
-1. Placement on the base die
-============================
+The tile is hardened as two levels: ``gemv_partition``, placed four times,
+and ``gemv_tile``, which holds the four partitions and is the block that the
+base die instantiates. Figures in these notes come from run 10, a
+``make signoff`` from a clean checkout of commit 3d27f99, unless another run
+is named. Figures marked as estimates rest on the typical-only SRAM views
+(section 8).
 
-The tile is a 2:1 rectangle. Its four partitions lie along the south edge,
-each directly above the bank ports of its four DRAM banks, so the 1,024
-weight bits enter from the TSV interface below without crossing any top
-logic. ``core_clk`` enters at the northeast corner from the base die's clock
-spine. Every other pin is on the west edge, where the channel's controller,
-fabric and test access are expected.
+1. Placement and pins
+=====================
 
-The tile uses M1 to M7 for signals. M8 and M9 carry the power mesh, a
-bundle of seven 2 um straps under every bump row and column, and must be fed
-from bumps on a 50 um pitch: VSS at 12.5 + 50i um from the core's corner in
-both directions and VDD 25 um further (``signoff/gemv_tile_bumps.toml``
-lists each bump's feed points). Nothing of the channel may route over the
-tile on M1 to M7.
+The tile is a 451.44 x 226.80 um rectangle. Its four partitions lie along
+the south edge, each directly above the bank ports of its four DRAM banks,
+so the 1,024 weight bits enter from the TSV interface below without
+crossing any top logic. ``core_clk`` enters on the north edge at the
+northeast corner from the base die's clock spine. Every other pin is on the
+west edge, where the channel's controller, fabric and test access are
+expected. The edges and layers are summarized in the table below, and the
+pin map document gives every bus with its position along the edge.
 
-At the workload the tile draws 162.7 mW at TT, 131.6 mW of it in the four
-partitions (run 9). The static drop is 0.25% inside a partition and 1.24%
-on VDD and 1.02% on VSS at the top, against shares of 0.5% and 1.9%. Power
-and drop rest on the typical-only SRAM views with the specified macro power
-added, and are estimates.
+==========  =====  =================================================
+Edge        Layer  Pins
+==========  =====  =================================================
+north       M5     ``core_clk``, 2 um from the northeast corner
+south       M5     ``bank_data`` and ``bank_valid``, under their
+                   partitions from 10.2 to 440.6 um
+west        M4     scan, resets and ``test_mode`` (0.7 to 20.8 um),
+                   column command port, activation-in stream,
+                   result-out stream, JTAG, AHB-Lite, ``fabric_clk``
+                   (up to 226.0 um)
+east        --     none
+==========  =====  =================================================
 
-2. Clocks and resets
-====================
+The tile uses M1 to M7 for signals and M8 and M9 for its power mesh. No
+signal of the channel may route over the tile below M8.
+
+2. Supplies and bumps
+=====================
+
+The tile has one supply, VDD at 0.7 V, and ground VSS. M8 and M9 carry a
+mesh with a bundle of seven 2 um straps under every bump row and column,
+fed from bumps on a 50 um pitch. VSS bumps sit at 12.5 + 50i um from the
+core's southwest corner in both directions, and VDD bumps 25 um further.
+The sign-off configuration of the tile lists every bump with its feed
+points. The partitions' supply pins are their M6 straps, which the tile's M7
+straps cross with via arrays.
+
+The power at the workload and the static drop of each level are given in
+the table below. Power is at TT, as sign-off measures it. The drop limits
+are the shares of the 3% allowed at 1.25 times full-rate power (block
+specification, section 8).
+
+==================  ============  ==============  =====
+Level               Power (mW)    Static drop     Share
+==================  ============  ==============  =====
+``gemv_partition``  32.89 each    0.25%           0.5%
+``gemv_tile``       162.6 total   1.24% on VDD,   1.9%
+                                  1.02% on VSS
+==================  ============  ==============  =====
+
+The tile's figure includes the four partitions. The worst drop lies over
+the partitions, where the current density is highest. Both figures are
+estimates, because the SRAMs' power is their typical Liberty figure with
+the specified 3 mW for each 256 x 64 SRAM and 6 mW for each 256 x 256 SRAM
+added.
+
+3. Clocks
+=========
 
 The three clocks are asynchronous to each other, and every crossing is
-inside the tile. ``core_clk`` must arrive at the corner pin with the latency
-that the channel logic expects, because the port budgets count from the mean
-arrival at the tile's port registers (at most 600 ps after the pin). In
-run 9 the flat insertion delay from the pin to any flop is 546.1 ps at SS
-and 374.0 ps at FF, with a skew of 79.3 and 49.0 ps.
+inside the tile. ``core_clk`` runs at 850 MHz (1.176 ns), ``fabric_clk`` at
+400 MHz and ``tck`` at up to 50 MHz. ``core_clk`` enters at the northeast
+corner and drives a trunk of ``BUFx16f`` stages west along the south edge
+of the top band, with one tap above each partition's clock pin. The tile's
+own registers hang from the trunk's middle behind a delay chain.
 
-``core_rst_n`` and ``trst_n`` may be asserted and released at any time.
-``fabric_rst_n`` must be released on a rising edge of ``fabric_clk``, as
-AHB-Lite requires of HRESETn. A reset of one domain alone is safe at any time
-(interface document, section 12). After a core reset, software must clear
-``ERROR`` and load a vector again.
+The flat insertion delay and skew of ``core_clk`` from the tile pin to every
+flop, both levels together, are given below (own flat clock check).
 
-3. Port timing
+======  ===============  ==========  ===============
+Corner  Insertion (max)  Skew        Limit
+======  ===============  ==========  ===============
+SS      546.8 ps         77.5 ps     600 ps, 100 ps
+FF      374.1 ps         48.3 ps     --
+======  ===============  ==========  ===============
+
+4. Port timing
 ==============
 
-The budgets below are the delay allowed outside the tile, from the mean
-clock arrival at the tile's port registers, with a minimum delay of 0. They
-are given in the table below.
+Each port budget is the delay allowed outside the tile, with a minimum
+delay of 0. The budgets are listed below.
 
 ===================================  ==========  =========
 Ports                                Clock       Budget
 ===================================  ==========  =========
-``bank_data``, ``bank_valid``        core_clk    470 ps in
+``bank_data``, ``bank_valid``        core_clk    470 ps
 ``act_*``, ``result_*``, ``cmd_*``   core_clk    590 ps
 AHB-Lite (``h*``, ``fabric_rst_n``)  fabric_clk  1.25 ns
 ``tms``, ``tdi``, ``tdo``            tck         8 ns
 ===================================  ==========  =========
 
-``cmd_ready`` and ``result_ready`` each act as the load enable of their own
-output register, so one command and one result beat can pass every cycle.
-They are still timed against the 590 ps budget.
+Budgets count from the mean clock arrival at the tile's registers of each
+clock, measured from its clock pin, and every register on a port path is
+clocked within 29.6 ps of that mean. The channel logic must allow for these
+arrivals, given below from sign-off's ``clocks`` check in func mode.
 
-4. Software sequence
+==========  ========  ========  ========
+Clock       SS (ps)   TT (ps)   FF (ps)
+==========  ========  ========  ========
+core_clk    470.9     375.1     323.3
+fabric_clk  115.0     85.4      69.3
+tck         87.7      63.7      50.4
+==========  ========  ========  ========
+
+``cmd_ready`` and ``result_ready`` each act as the load
+enable of their own output register, so one command and one result beat can
+pass every cycle. They are still timed against the 590 ps budget.
+
+5. Resets
+=========
+
+Each domain has its own reset, and each may be asserted alone at any time.
+The table below summarizes the effect. The interface document (section 12)
+gives the full behaviour.
+
+================  ===========  ================================================
+Reset             Release      Effect of a reset of this domain alone
+================  ===========  ================================================
+``core_rst_n``    any time     Resets the datapath, sequencer, loader, ring,
+                               error bits and BIST. Unsent results are lost,
+                               bank beats in flight are dropped with
+                               ``ERROR.unexpected_beat``, and the vector must
+                               be loaded again. The stream ports stop
+                               accepting at the third edge of reset.
+``fabric_rst_n``  on a rising  Resets the AHB-Lite registers. A running GEMV
+                  edge of      or BIST goes on with its own copy of the
+                  fabric_clk   configuration. The first transfer after the
+                               reset is taken.
+``trst_n``        any time     Resets the TAP. A running BIST goes on.
+================  ===========  ================================================
+
+No reset replays a command across a crossing, because the other side holds
+its half of each handshake idle while the reset is asserted.
+
+6. Software sequence
 ====================
 
 A GEMV is run as follows.
@@ -84,20 +168,71 @@ The next vector can be sent as soon as the start is accepted and its copy
 into the partitions has ended (``act_ready`` high again), so vector loading
 overlaps the running GEMV.
 
-5. Test
-=======
+7. Test access
+==============
+
+7.1 Scan
+--------
 
 Scan uses ``test_mode`` (1 during scan test), ``scan_enable`` and the 24
-chains on ``scan_in`` and ``scan_out``. The chain definitions (ports,
-lengths, clocks and lockup latches) of run 9 are in the scan chain
-document, written by ``make scan-chains``. Shift runs at 100 MHz on ``core_clk`` and ``fabric_clk``,
-which must be in phase, because one of the top chains passes from core
-registers into the fabric registers through a lockup latch and ends there.
-The TAP is not on any chain. Memory BIST is started and read either through
-the TAP (``BIST_CONTROL``, ``BIST_STATUS``) or through AHB-Lite
-(``COMMAND.START_BIST``, ``STATUS``, ``BIST_FAIL``).
+chains on ``scan_in`` and ``scan_out``. Shift runs at 100 MHz on
+``core_clk`` and ``fabric_clk``, which must be in phase, because chain 23
+passes from core registers into the fabric registers through a lockup latch
+and ends there. The TAP is on no chain. The chains are summarized below, and
+the scan chain document gives each chain's ports, length, clocks and lockup
+latches, traced from the final databases of run 10.
 
-6. Hand-off files
+=======  ==========================  ==========  =========  ======================
+Chains   Level                       Flops       Clock      Lockup latches
+=======  ==========================  ==========  =========  ======================
+0 - 19   partition ``p``, chains     743 or 744  core_clk   one at each chain's
+         ``5p`` to ``5p+4``                                 exit from a partition
+20 - 22  tile                        701 or 702  core_clk   none
+23       tile                        702         core_clk,  one, between the
+                                                 fabric     domains
+=======  ==========================  ==========  =========  ======================
+
+7.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary-scan register. Its instructions are listed below, and the
+interface document (section 11) gives the data registers.
+
+======  ================  ===========================================
+Code    Instruction       Function
+======  ================  ===========================================
+0001    ``IDCODE``        reads 0x1047_E0F1 (selected after reset)
+1000    ``BIST_CONTROL``  Update-DR with 1 starts BIST
+1001    ``BIST_STATUS``   reads fail bits 18:0, busy, done and refused
+others  ``BYPASS``        1-bit bypass
+======  ================  ===========================================
+
+7.3 Memory BIST
+---------------
+
+BIST runs March C- on all 19 SRAMs at once at the core clock. It is started
+by ``COMMAND.START_BIST`` through AHB-Lite or by ``BIST_CONTROL`` through the
+TAP, and only when the tile is idle. A run takes 2,624 core cycles (3.09 us
+at 850 MHz), during which ``act_ready`` is low. The bench runs
+``bist_stuck64`` and ``bist_stuck256`` check that it stays low for 2,624 to
+2,640 cycles.
+The result is read from ``STATUS`` and ``BIST_FAIL`` through AHB-Lite or from
+``BIST_STATUS`` through the TAP, with one fail bit for each SRAM
+(interface document, section 9). BIST leaves every SRAM at zero, so a vector
+must be loaded again after it.
+
+8. Estimates
+============
+
+The SRAMs have timing and power views at the typical corner only. The
+figures below therefore rest on those views and are estimates:
+
+* slack on every path that starts or ends at an SRAM pin, at every corner;
+* the power of each level and of the tile;
+* the static drop of each level.
+
+9. Hand-off files
 =================
 
 ``make handoff`` builds the views below for each level from its final
@@ -120,4 +255,5 @@ File                      Contents
 ``LEVEL_MODE.sdc``        constraints of each mode (func, shift, capture,
                           bist)
 ``scan_chains.rst``       the 24 chain definitions
+``pin_map.rst``           every signal pin of both levels by edge and layer
 ========================  ===================================================
