@@ -88,4 +88,6 @@ with a total of 163 mW, the tile's whole power with each partition's
 32.89 mW in it (R2, B3). The top's hold buffers came to 10.99% of its cell
 area (B4), still over 10%. Three quarters of them hold the ``act_data`` and
 bank input ports against their budgets, so the SRAM inputs that B4 named
-are no longer the main share.
+are no longer the main share. In run 10 the ECO removed the hold cells that
+the extracted wires no longer needed, and the top's hold buffers came to
+9.73% of its cell area, within the 10% of B4.

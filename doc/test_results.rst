@@ -4,14 +4,14 @@
 .. ===========================================================================
 
 ==============================================
-Tilapia-GEMV scan and BIST results, run 9
+Tilapia-GEMV scan and BIST results, run 10
 ==============================================
 
 1. Scope
 ========
 
-The results below come from run 9, ``make signoff`` on a clean clone of
-commit fcd0fe1. Scan was simulated by the project's own scan shift check
+The results below come from run 10, ``make signoff`` on a clean clone of
+commit 3d27f99. Scan was simulated by the project's own scan shift check
 (Icarus, the final netlists written from the final databases, the
 partition's netlist inside each partition instance). BIST was run by the
 sign-off command's gate-level runs of the testbench on the final netlists,

@@ -191,7 +191,8 @@ for the runs together. The simulation time is the sum over the eleven runs
 of that testbench, as ``signoff`` reports it. The ``register_map`` run came
 later. With it, the sign-off runs of run 9 (commit fcd0fe1) gave the tile
 28 of 30 and 17 of 20 mutants, 100% of lines and 99.6% of branches, and the
-partition 29 of 30, 20 of 20, 100% and 98.7%, the same as before. A
+partition 29 of 30, 20 of 20, 100% and 98.7%, the same as before. Run 10
+(commit 3d27f99) gave the same figures at both levels. A
 function run of commit fcd0fe1 at four threads took 316 s for the tile's
 bench check, build included. The first tile trial had the lane infinities in
 the vector of the infinities data, where the rows no longer depended on the

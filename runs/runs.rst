@@ -38,6 +38,9 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 9    fcd0fe1  gemv_partition  sign-off      +30.0     0         +1.5       0         0    3,826
 9    fcd0fe1  gemv_tile       ECO, routed   +24.1     0         +8.3       0         0    2,319
 9    fcd0fe1  gemv_tile       sign-off      +68.0     0         +7.7       0         0    2,319
+10   3d27f99  gemv_partition  sign-off      +30.0     0         +1.5       0         0    3,826
+10   3d27f99  gemv_tile       ECO, routed   +22.8     0         +8.0       0         0    2,287
+10   3d27f99  gemv_tile       sign-off      +68.0     0         +8.0       0         0    2,287
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 The records are:
@@ -48,3 +51,4 @@ The records are:
 * runs 4 and 5: ``004_partition_pass_tile_routed.rst``
 * runs 6 to 8: ``005_tile_eco_signoff.rst``
 * run 9, the clean ``make signoff``: ``006_closure_clean_run.rst``
+* run 10, the closing clean run and the release: ``007_hold_recovery_release.rst``

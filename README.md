@@ -10,69 +10,66 @@ JTAG TAP, memory BIST for all 19 SRAMs, and full scan.
 
 ![Routed tile](doc/images/gemv_tile_routed.png)
 
-The routed tile (run 9): four partitions along the south edge, the three
+The routed tile (run 10): four partitions along the south edge, the three
 256 x 256 SRAMs in the top band, the top's logic between them and along the
 band's south edge.
 
 The specification is in `doc/` (reStructuredText): the block specification
 with its floorplan, clocking and IR budget, the interface (ports, registers,
 protocols and resets), the arithmetic, verification, the design review,
-integration notes, the scan chain definitions, and the scan and BIST results
-of run 9 on the final netlists.
+integration notes, the pin map, the scan chain definitions, and the scan and BIST results
+of run 10 on the final netlists.
 
 ## Status
 
-Both levels give `SIGNOFF PASS` in run 9, a `make signoff` from a clean
-clone of commit fcd0fe1 with an empty `build/`. One own check still misses
-its target: the tile's hold buffers take 10.99% of its cell area against
-10%. The design is therefore **not yet signed off**; the miss stands in
-`signoff/pending`. The RTL is frozen at commit a7bfb2a (section below).
-Commits after fcd0fe1 change documents, the picture scripts and the chain
-table's header, and one flow step: the ECO's first round now removes hold
-cells that the extracted slack no longer needs. A trial of that step on
-run 9's routed database gave 9.73% of hold cells, flat setup +54.0 ps and
-flat hold +0.4 ps on the flow's extraction; it has had no sign-off run.
+Release 1.0 (tag `v1.0`) is signed off. Run 10, a `make signoff` from a
+clean clone of commit 3d27f99 with an empty `build/`, gave `SIGNOFF PASS`
+at both levels, and every own check passed. `signoff run --release` then
+gave `SIGNOFF PASS` for `gemv_partition` (29 passed) and for `gemv_tile`
+(30 passed) on run 10's databases, with `lock` and `record` compared. `signoff/pending` is empty. Commits after 3d27f99 change only
+documents, run records, the recorded figures, the pending list and the two
+`make handoff` scripts that write the pin map and the chain table, none of
+which changes what `make signoff` builds or judges.
 
-The table below gives each target against run 9, unless another run is
-named. Runs are recorded in `runs/`.
+The table below gives each target against run 10. Runs are recorded in
+`runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 60.8 MAC/cycle (95%) | 61.88 MAC/cycle (96.7%) | bench `workload` |
 | Lanes per partition | 8 to 16 | 16 | bench `workload` |
-| Partition cells at synthesis | about 25,000 planned | 24,512 | run 9 |
+| Partition cells at synthesis | about 25,000 planned | 24,512 | sign-off `size` |
 | Setup, every mode, SS, extracted | closed | partition +30.0 ps; tile +68.0 ps | sign-off |
-| Hold, every mode, FF, extracted | closed | partition +1.5 ps; tile +7.7 ps | sign-off |
-| Flat setup and hold, every mode | closed | setup +37.0 ps (SS), hold +4.3 ps (FF) | own check |
-| Core insertion delay, flat | at most 600 ps | 546.1 ps (SS), 374.0 ps (FF) | own check |
-| Core clock skew, flat | at most 100 ps | 79.3 ps (SS), 49.0 ps (FF) | own check |
-| SLVT share | at most 28% of cells | partition 23.2%, tile 12.7% | own check |
-| Hold buffers | at most 10% of cell area | partition 5.99%, tile 10.99% (open) | own check |
+| Hold, every mode, FF, extracted | closed | partition +1.5 ps; tile +8.0 ps | sign-off |
+| Flat setup and hold, every mode | closed | setup +54.0 ps (SS), hold +0.4 ps (FF) | own check |
+| Core insertion delay, flat | at most 600 ps | 546.8 ps (SS), 374.1 ps (FF) | own check |
+| Core clock skew, flat | at most 100 ps | 77.5 ps (SS), 48.3 ps (FF) | own check |
+| SLVT share | at most 28% of cells | partition 23.2%, tile 13.2% | own check |
+| Hold buffers | at most 10% of cell area | partition 5.99%, tile 9.73% | own check |
 | Scan chains | 24, at most 1,200 flops, within 5% a level | 24; 743/744 in the partitions, 701/702 at the top | own check; scan chain document |
 | Scan shift, final netlists | every chain | 24 of 24 chains pass (5 in the partition alone) | own check |
 | Control outputs known after reset | no unknown | 7 of 7 known in all 400 samples | own check |
 | BIST on the final netlist | passes, flags a stuck bit in each SRAM shape | `bist_tap`, `bist_stuck64`, `bist_stuck256` and `register_map` pass on the final netlists of both levels, from four start states each | sign-off gate-level runs |
-| Static IR drop at the workload | partition 0.5%, tile 1.9% (3% at 1.25 x power) | partition 0.25%; tile 1.24% VDD, 1.02% VSS | sign-off |
+| Static IR drop at the workload | partition 0.5%, tile 1.9% (3% at 1.25 x power) | partition 0.25%; tile 1.24% VDD, 1.02% VSS | sign-off (estimate) |
 | DRC and LVS | clean | both levels pass | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | sign-off |
 | Coverage | 90% of lines and branches | tile 100% and 99.6%, partition 100% and 98.7% | sign-off |
 | Outline | partition at most 10,300 um2, tile 104,500 um2 | 10,088 and 102,387 um2 | sign-off goals |
 
-Of the tile's 3,075 hold cells, 1,294 sit on `act_data`'s paths to the
-vector loader, 1,039 on the bank ports' paths into the partitions and about
-700 on paths inside the tile. The port budgets count from the mean clock
-arrival of all core_clk registers, and the hold cells imply that those
-port registers are clocked after the mean (not measured separately). The
-ECO now balances the trunk on extracted wires in two rounds, which brought
-the flat skew from 114.4 to 79.3 ps and the hold cells from 14.39% to
-10.99%. Details and the next attempt are in the
-record of run 9 ("Run 9: tile grid, trunk balance, rtl matching and the
-clean run", sections 5 and 6).
+Power and IR drop rest on the SRAMs' typical-only views with the specified
+macro power added, so they are estimates, as is the slack of paths that
+touch an SRAM.
 
-Figures of the plan that are no targets of the specification: the
-partition's own insertion delay is 276.8 ps at most and 254.0 ps on mean
-against its 250 ps budget, and at the clock-tree stage the SRAM clock pins
-lead their driving registers by 20 to 34 ps against the planned 50 ps.
+Known weaknesses, none of them a target miss:
+
+- The flat hold slack is +0.4 ps, on paths from partition 0's partial-sum
+  outputs into the result collector. The tile's own timing models the
+  partition by its Liberty view and reads these paths with more slack, so
+  only the flat check sees the margin.
+- The partition's own insertion delay is 276.8 ps at most and 254.0 ps on
+  mean against the plan's 250 ps budget, and at the clock-tree stage the
+  SRAM clock pins lead their driving registers by 20 to 34 ps against the
+  planned 50 ps. These are plan figures, not targets of the specification.
 
 ## RTL freeze
 
@@ -105,6 +102,11 @@ The PDK is the ASAP7 kit as installed with the flow. Only `SIGNOFF PASS` from
 | `make ir-maps` | maps of the tile's static drop from its last sign-off run, worst point marked, into `doc/images/` |
 | `make handoff` | hand-off views of both levels from the final databases, each read back once: GDS, LEF, Liberty at slow, typical and fast, netlist with scan, SPEF, and the SDC of each mode |
 | `make scan-chains` | the 24 scan chains traced through the final databases into `build/handoff/scan_chains.rst` |
+| `make pin-map` | every signal pin of both levels by edge and layer into `build/handoff/pin_map.rst` |
+
+The hand-off views are built by `make signoff` and then `make handoff`,
+which writes them into `build/handoff/` and reads each one back. The
+integration notes list them.
 
 `build/` holds every result and may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes.
