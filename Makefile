@@ -33,6 +33,7 @@ check-cases:
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/handoff.mk
 
 include scripts/checks.mk
 

@@ -335,7 +335,11 @@ Item                                    Contents
                                         every 1.0 cell locked, and repaired
 ``eco/route_held.py``,                  the changed nets routed in a session
 ``eco/splice_wires.py``                 of their own with every other wire
-                                        held, and their wires spliced back
+                                        held, their wires spliced back, and
+                                        the result checked by the router's
+                                        checker, in rounds (below)
+``eco/handoff.mk``                      revision B's hand-off views, read
+                                        back
 ``eco/partition_views.tcl``             revision B's partition views from
                                         1.0's partition database
 ``signoff/gemv_tile_revb.toml``         sign-off of revision B with the
@@ -348,3 +352,13 @@ every 1.0 cell and the clock tree stay. New registers are scan flops, each
 stitched into the chain of the register it joins. The ECO's own bounds are
 no 1.0 cell moved, at most 400 cells added and at most 1,500 nets rerouted,
 with the tile's hold buffers still within 10% of its cell area.
+
+The held wires are special wiring to the router of the route session, and
+that router does not apply the corner-to-corner spacing rule of M2 and M3
+between them and the wires that it routes. After each splice, the router's
+checker reads the spliced database over the area of every net rerouted so
+far. The nets of each fault that involves a rerouted net are routed again in
+the next round, from the spliced database, with every other wire held. Clock
+nets are never rerouted. Faults among nets that no round has rerouted lie in
+release 1.0's wiring and are only counted. The stage fails after six rounds
+that still leave faults.

@@ -119,19 +119,51 @@ $(ECO_BUILD)/placed.odb: $(ECO_BUILD)/stamps/netlist
 $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/reports/nets_to_route.txt $(ECO_BUILD)/reports/new_cells.txt: $(ECO_BUILD)/placed.odb
 
 # Route of the changed nets with every other wire held, in a session of
-# its own, then the new wires spliced into the database
-ECO_ROUTE_LEFS := $(CELL_LEFS) $(ECO_MACRO_LEFS)
+# its own, then the new wires spliced into the database and checked. The
+# held wires are special wiring to that router, which then misses corner
+# faults against them, so the nets of each fault found on a rerouted net are
+# routed again in a further round, from the spliced database.
+ECO_ROUTE_LEFS   := $(CELL_LEFS) $(ECO_MACRO_LEFS)
+ECO_ROUTE_ROUNDS ?= 6
 
 $(ECO_BUILD)/stamps/route: $(ECO_BUILD)/placed.odb FORCE
 	$(call stamp,$(ECO_BUILD)/placed.odb $(ECO_BUILD)/placed.def $(ECO_BUILD)/reports/nets_to_route.txt \
-	    $(ECO_BUILD)/reports/new_cells.txt $(ECO_DIR)/route_held.py $(ECO_DIR)/splice_wires.py $(ECO_DIR)/wire_records.py)
+	    $(ECO_BUILD)/reports/new_cells.txt $(ECO_DIR)/route_held.py $(ECO_DIR)/splice_wires.py $(ECO_DIR)/wire_records.py,\
+	    $(ECO_ROUTE_ROUNDS))
+
+define eco_round
+	start=$$(date +%s); \
+	env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_THREADS) ECO_SETTINGS=$(ECO_SETTINGS) $(2) \
+	    $(3) > $(ECO_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/logs/$(1).time
+endef
+
+ECO_ROUND := $(ECO_BUILD)/route_round
 
 $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/stamps/route
-	$(call eco_stage,route,FLOW_HOME=$(FLOW_HOME) DEF=$(ECO_BUILD)/placed.def MACRO_LEFS="$(ECO_MACRO_LEFS)" \
-	    NETS=$(ECO_BUILD)/reports/nets_to_route.txt NEW_CELLS=$(ECO_BUILD)/reports/new_cells.txt \
-	    DRC_REPORT=$(ECO_BUILD)/reports/route_drc.rpt OUTPUT=$(ECO_BUILD)/wires.json,$(OPENROAD) -python -exit $(ECO_DIR)/route_held.py)
-	$(call eco_stage,splice,INPUT=$(ECO_BUILD)/placed.odb WIRES=$(ECO_BUILD)/wires.json \
-	    ANTENNA_REPORT=$(ECO_BUILD)/reports/antennas.rpt OUTPUT=$@,$(OPENROAD) -python -exit $(ECO_DIR)/splice_wires.py)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@rm -rf $@ $(ECO_ROUND) $(ECO_BUILD)/reports/rerouted_nets.txt $(ECO_BUILD)/logs/route_*.log $(ECO_BUILD)/logs/splice_*.log
+	@mkdir -p $(ECO_ROUND)
+	@cp $(ECO_BUILD)/placed.odb $(ECO_ROUND)/spliced.odb
+	@cp $(ECO_BUILD)/placed.def $(ECO_ROUND)/spliced.def
+	@cp $(ECO_BUILD)/reports/nets_to_route.txt $(ECO_ROUND)/route_again.txt
+	@for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	    new_cells=; [ $$round -eq 1 ] && new_cells=$(ECO_BUILD)/reports/new_cells.txt; \
+	    $(call eco_round,route_$$round,FLOW_HOME=$(FLOW_HOME) DEF=$(ECO_ROUND)/spliced.def MACRO_LEFS="$(ECO_MACRO_LEFS)" \
+	        NETS=$(ECO_ROUND)/route_again.txt NEW_CELLS=$$new_cells DRC_REPORT=$(ECO_BUILD)/reports/route_drc.rpt \
+	        OUTPUT=$(ECO_ROUND)/wires.json,$(OPENROAD) -python -exit $(ECO_DIR)/route_held.py); \
+	    [ $$status -eq 0 ] || { tail -n 20 $(ECO_BUILD)/logs/route_$$round.log; exit 1; }; \
+	    $(call eco_round,splice_$$round,INPUT=$(ECO_ROUND)/spliced.odb WIRES=$(ECO_ROUND)/wires.json \
+	        ANTENNA_REPORT=$(ECO_BUILD)/reports/antennas.rpt CHECK_REPORT=$(ECO_BUILD)/reports/route_check.rpt \
+	        REROUTED=$(ECO_BUILD)/reports/rerouted_nets.txt ROUTE_AGAIN=$(ECO_ROUND)/route_again.txt \
+	        NEXT_DEF=$(ECO_ROUND)/spliced.def OUTPUT=$(ECO_ROUND)/spliced_next.odb,\
+	        $(OPENROAD) -python -exit $(ECO_DIR)/splice_wires.py); \
+	    grep '^splice_wires: checker' $(ECO_BUILD)/logs/splice_$$round.log; \
+	    [ $$status -eq 0 ] || [ $$status -eq 2 ] || { tail -n 20 $(ECO_BUILD)/logs/splice_$$round.log; exit 1; }; \
+	    mv -f $(ECO_ROUND)/spliced_next.odb $(ECO_ROUND)/spliced.odb; \
+	    [ $$status -eq 0 ] && { mv -f $(ECO_ROUND)/spliced.odb $@; exit 0; }; \
+	done; \
+	echo "eco: rerouted nets still in faults after $(ECO_ROUTE_ROUNDS) rounds"; exit 1
 
 # Final database, DEF, netlist, parasitics and GDS
 $(ECO_BUILD)/stamps/finish: $(ECO_BUILD)/routed.odb FORCE

@@ -212,7 +212,108 @@ for mismatch in mismatches[:20]:
 antenna_report = os.environ.get("ANTENNA_REPORT", os.path.splitext(output)[0] + "_antennas.rpt")
 antenna_violations = design.evalTclString(f"check_antennas -report_file {antenna_report}")
 print(f"splice_wires: check_antennas returned {antenna_violations!r}, report {antenna_report}")
+
+# ----------------------------------------------------------------------------
+# Faults against held wiring
+# ----------------------------------------------------------------------------
+# The router of the scratch session does not apply the corner rule between
+# a routed wire and a held one, which is special wiring there. The router's
+# checker reads the spliced database over the area of every net rerouted so
+# far. The nets of a fault that holds one of those are routed again in the
+# next round, from this database, with every other wire held. Clock nets
+# are never rerouted. A fault among nets that no round has rerouted is in
+# release 1.0's wiring and is only counted.
+
+check_started = time.time()
+design.evalTclString(f"set_thread_count {os.environ.get('THREADS', '4')}")
+if block.getGCellGrid() is None:
+    sys.exit("splice_wires: the database has no gcell grid for the router's checker")
+
+rerouted_file = os.environ["REROUTED"]
+rerouted = set()
+if os.path.exists(rerouted_file):
+    with open(rerouted_file) as stream:
+        rerouted = {line.strip() for line in stream if line.strip()}
+rerouted |= set(routed["nets"])
+with open(rerouted_file, "w") as stream:
+    stream.writelines(f"{name}\n" for name in sorted(rerouted))
+
+margin = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+extent = [die.xMax(), die.yMax(), die.xMin(), die.yMin()]
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for name in rerouted:
+    paths = odb.dbWirePathItr()
+    paths.begin(block.findNet(name).getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            box = path_shape.shape.getBox()
+            extent = [min(extent[0], box.xMin()), min(extent[1], box.yMin()),
+                      max(extent[2], box.xMax()), max(extent[3], box.yMax())]
+extent = [max(extent[0] - margin, die.xMin()), max(extent[1] - margin, die.yMin()),
+          min(extent[2] + margin, die.xMax()), min(extent[3] + margin, die.yMax())]
+
+check_report = os.environ.get("CHECK_REPORT", os.path.splitext(output)[0] + "_check.rpt")
+if os.path.exists(check_report):
+    os.remove(check_report)
+if design.evalTclString(f"catch {{drt::check_drc -box {{{' '.join(map(str, extent))}}} "
+                        f"-output_file {check_report} -marker_name eco_route}} message") != "0":
+    sys.exit(f"splice_wires: check_drc failed: {design.evalTclString('set message')}")
+category = block.findMarkerCategory("eco_route")
+marker_count = category.getMarkerCount() if category is not None else 0
+
+# Report blocks of three lines: type, sources, box
+markers = []
+lines = []
+if os.path.exists(check_report):
+    with open(check_report) as stream:
+        lines = [line.strip() for line in stream if line.strip()]
+index = 0
+while index < len(lines):
+    kind, sources, where = (lines[index:index + 3] + ["", "", ""])[:3]
+    if not (kind.startswith("violation type:") and sources.startswith("srcs:") and where.startswith("bbox =")):
+        sys.exit(f"splice_wires: unparsed line in {check_report}: {lines[index]}")
+    markers.append((kind[len("violation type:"):].strip(), sources.split()[1:], where[len("bbox ="):].strip()))
+    index += 3
+if len(markers) != marker_count:
+    sys.exit(f"splice_wires: {len(markers)} markers read from {check_report}, the checker counted {marker_count}")
+
+
+# The report escapes brackets that the database may hold plain
+def marker_net(source):
+    name = source[len("net:"):]
+    return block.findNet(name) or block.findNet(name.replace("\\", ""))
+
+
+route_again = set()
+release_faults = 0
+stuck = []
+for kind, sources, where in markers:
+    nets = [marker_net(source) for source in sources if source.startswith("net:")]
+    if None in nets:
+        sys.exit(f"splice_wires: a net of marker {kind} {' '.join(sources)} is not in the database")
+    if not any(net.getName() in rerouted for net in nets):
+        release_faults += 1
+        continue
+    free = [net.getName() for net in nets if net.getSigType() != "CLOCK"]
+    route_again.update(free)
+    print(f"splice_wires: fault {kind}: {' '.join(sources)} at {where}")
+    if not free:
+        stuck.append(kind)
+
+print(f"splice_wires: checker over {[round(value / margin, 1) for value in extent]} um: {marker_count} markers, "
+      f"{release_faults} among release 1.0's wiring alone, {marker_count - release_faults} on rerouted nets, "
+      f"{len(route_again)} nets to route again, {len(rerouted)} nets rerouted so far, "
+      f"{time.time() - check_started:.1f} s")
 print(f"splice_wires: {time.time() - started:.1f} s in all")
 
-if mismatches:
+if mismatches or stuck:
     sys.exit(1)
+if route_again:
+    with open(os.environ["ROUTE_AGAIN"], "w") as stream:
+        stream.writelines(f"{name}\n" for name in sorted(route_again))
+    next_def = os.environ["NEXT_DEF"]
+    if design.evalTclString(f"catch {{write_def {next_def}}} message") != "0":
+        sys.exit(f"splice_wires: write_def failed: {design.evalTclString('set message')}")
+    sys.exit(2)

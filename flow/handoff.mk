@@ -19,8 +19,9 @@ PARTITION_HANDOFF_VIEWS := $(PARTITION_HANDOFF).lef $(foreach corner,$(HANDOFF_C
 partition_handoff_libs = $(PARTITION_SRAM_LIB)
 tile_handoff_libs      = $(TILE_SRAM_LIB) $(PARTITION_HANDOFF)_$(1).lib
 
-# Environment of a read-back session: design, macro LEFs, Liberty function, mode
-handoff_check_mode = DESIGN=$(1) VIEWS=$(HANDOFF_DIR)/$(1) CHECK=mode MODE=$(4) MACRO_LEFS="$(2)" \
+# Environment of a read-back session: design, macro LEFs, Liberty function,
+# mode, hand-off folder
+handoff_check_mode = DESIGN=$(1) VIEWS=$(5)/$(1) CHECK=mode MODE=$(4) MACRO_LEFS="$(2)" \
     MACRO_LIBS="$(call $(3),slow)"
 
 # ----------------------------------------------------------------------------
@@ -62,16 +63,16 @@ $(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef \
 # Read-back: the abstract and Liberty together, then the netlist with its
 # parasitics under each mode's constraints
 $(HANDOFF_DIR)/stamps/$(1)_check: $$($(1)_HANDOFF_VIEWS) FORCE
-	$$(call stamp,$$($(1)_HANDOFF_VIEWS) $(7) $(FLOW_DIR)/handoff_check.tcl)
+	$$(call stamp,$$(filter-out FORCE,$$^) $(7) $(FLOW_DIR)/handoff_check.tcl)
 
 $(HANDOFF_DIR)/reports/$(1)_check.txt: $(HANDOFF_DIR)/stamps/$(1)_check
 	@mkdir -p $$(dir $$@)
 	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,DESIGN=$(1) VIEWS=$(HANDOFF_DIR)/$(1) CHECK=abstract \
 	    MACRO_LEFS="$(5)",$(1)_check_abstract)
-	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),func),$(1)_check_func)
-	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),shift),$(1)_check_shift)
-	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),capture),$(1)_check_capture)
-	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),bist),$(1)_check_bist)
+	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),func,$(HANDOFF_DIR)),$(1)_check_func)
+	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),shift,$(HANDOFF_DIR)),$(1)_check_shift)
+	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),capture,$(HANDOFF_DIR)),$(1)_check_capture)
+	$$(call openroad_stage,$(HANDOFF_DIR),handoff_check,$$(call handoff_check_mode,$(1),$(5),$(6),bist,$(HANDOFF_DIR)),$(1)_check_bist)
 	@grep -H '^\(PASS\|FAIL\)' $$(foreach check,abstract $(HANDOFF_MODES),$(HANDOFF_DIR)/logs/$(1)_check_$$(check).log) \
 	    | sed 's|^$(HANDOFF_DIR)/logs/||; s|\.log:| |' > $$@.next
 	@mv -f $$@.next $$@

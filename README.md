@@ -126,6 +126,7 @@ The PDK is the ASAP7 kit as installed with the flow. Only `SIGNOFF PASS` from
 | `make bumps` | writes the bump feed points of the tile's IR analysis into `signoff/` |
 | `make ir-maps` | maps of the tile's static drop from its last sign-off run, worst point marked, into `doc/images/` |
 | `make handoff` | hand-off views of both levels from the final databases, each read back once: GDS, LEF, Liberty at slow, typical and fast, netlist with scan, SPEF, and the SDC of each mode |
+| `make handoff-revb` | revision B's hand-off views into `build/handoff_revb/`: the tile's from the ECO's final database, the partition's from release 1.0 with the corrected Liberty views, each read back, and the chain and pin documents traced again (after `make eco` and `make handoff`) |
 | `make scan-chains` | the 24 scan chains traced through the final databases into `build/handoff/scan_chains.rst` |
 | `make pin-map` | every signal pin of both levels by edge and layer into `build/handoff/pin_map.rst` |
 
