@@ -41,8 +41,7 @@ $(REVB_HANDOFF_DIR)/stamps/gemv_partition_check: $(REVB_PARTITION_FILES) FORCE
 $(REVB_HANDOFF_DIR)/reports/gemv_partition_check.txt: $(REVB_HANDOFF_DIR)/stamps/gemv_partition_check
 	@mkdir -p $(dir $@)
 	$(call openroad_stage,$(REVB_HANDOFF_DIR),handoff_check,DESIGN=gemv_partition \
-	    VIEWS=$(REVB_HANDOFF_DIR)/gemv_partition CHECK=abstract MACRO_LEFS="$(PLATFORM_DIR)/lef/$(SRAM_64).lef",\
-	    gemv_partition_check_abstract)
+	    VIEWS=$(REVB_HANDOFF_DIR)/gemv_partition CHECK=abstract MACRO_LEFS="$(PLATFORM_DIR)/lef/$(SRAM_64).lef",gemv_partition_check_abstract)
 	$(call openroad_stage,$(REVB_HANDOFF_DIR),handoff_check,$(call revb_partition_check_mode,func),gemv_partition_check_func)
 	$(call openroad_stage,$(REVB_HANDOFF_DIR),handoff_check,$(call revb_partition_check_mode,shift),gemv_partition_check_shift)
 	$(call openroad_stage,$(REVB_HANDOFF_DIR),handoff_check,$(call revb_partition_check_mode,capture),gemv_partition_check_capture)
