@@ -269,9 +269,19 @@ ERROR response, the ``REVISION`` register and the IDCODE version 0x2
 its pins, pin order, outline, partitions and clock tree are those of
 revision A, and every revision A cell keeps its place. Its new ``hresp``
 register is a scan flop behind ``hreadyout`` on chain 23, which grows from
-702 to 703 flops. Revision B is not yet signed off, and the views of
-release 1.1 are not yet built. The revision B run record in ``runs/`` gives
-the state.
+702 to 703 flops. The revision B run records in ``runs/`` give its
+sign-off state.
+
+``make handoff-revb`` builds revision B's views into
+``build/handoff_revb/``, with the files of section 9, after ``make eco`` and
+``make handoff``. The tile's views are written from the ECO's final
+database. The partition is revision A's, so its layout, abstract, netlist,
+parasitics and constraints are copied from ``build/handoff/``. Its Liberty
+views are revision B's corrected views, which carry an early and a late
+clock-to-output arc and derated checks, and the tile's views are written on
+them. The tile's own Liberty views are written as in release 1.0, with one
+clock-to-output arc, the late one, so hold at the tile's outputs is best
+judged on the netlist and SPEF. Each view is read back as in section 9.
 
 The sign-off DRC of the tile runs the kit's deck on the windows that the
 sign-off command samples: on release 1.0 (run 10) 212 of the die's 1,058
