@@ -86,7 +86,9 @@ minutes in all.
 3. Frozen figures and bounds
 ============================
 
-The bounds are the ECO's own goals. The patch's synthesized cone holds 106
+The bounds are the ECO's own targets. They were entered as goals of the
+sign-off configuration only in run 12, so run 11's sign-off did not judge
+them. The patch's synthesized cone holds 106
 cells, of which 94 remain without the synthesis buffers, plus five port
 buffers and the new register. Hold repair on the corrected partition views
 was expected to pad about 64 partial-sum endpoints with one or two cells

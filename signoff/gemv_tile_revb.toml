@@ -48,6 +48,23 @@ except = [
 ]
 reason = "the ECO sweeps the cells of the release cones that revision B replaces (ERROR response, read-data bit 1 and the IDCODE version bits), as eco/netlist.tcl lists them in its changes report, and adds the hresp register to the fabric_clk tree"
 
+# ECO bounds. The patch's synthesized cones hold 94 cells without their
+# synthesis buffers, plus five port buffers and the hresp register, and hold
+# repair on the corrected partition views pads about 64 partial-sum
+# endpoints with one or two cells each. Each new cell brings about two nets,
+# and the route frees nets that cross new cells or meet rerouted ones.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
+
 # ports that the specification gives no budget: the AHB-Lite reset, scan,
 # and every port in shift mode
 [[timing.port]]
