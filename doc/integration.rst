@@ -286,6 +286,7 @@ judged on the netlist and SPEF. Each view is read back as in section 9.
 The sign-off DRC of the tile runs the kit's deck on the windows that the
 sign-off command samples: on release 1.0 (run 10) 212 of the die's 1,058
 windows of 10 um, and on the partition 36 of its 121 windows. A window
-outside the sample is not checked. Two further draws of the tile's windows
-are planned on revision B's final database.
+outside the sample is not checked. On revision B's final database the
+sampled windows and two further draws of 212 windows each (``--seed 1`` and
+``--seed 2``) passed in run 12. The overlap of the draws was not computed.
 

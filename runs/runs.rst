@@ -45,13 +45,17 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 11   33e97df  gemv_tile       sign-off      +68.0     0         +8.0       0         0    2,287
 11   3b8a29c  revision B      ECO, routed   +22.1     0         +8.0       0         0    2,294
 11   2f2a913  revision B      ECO, routed   +22.1     0         +8.0       0         0    2,300
+12   39b5326  revision B      ECO, routed   +22.2     0         +8.0       0         0    2,300
+12   b5572d4  revision B      sign-off      +53.4     0         +8.0       0         0    2,300
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 Release 1.0 is commit 33e97df. In run 11 it was rebuilt by a clean
 ``make signoff``, and revision B was run as an ECO on that rebuild's final
 tile, at 3b8a29c on release 1.0's partition views and at 2f2a913 on the
-corrected ones. Revision B's rows give the flow's figures on its own
-extraction.
+corrected ones. Revision B's ECO rows give the flow's figures on its own
+extraction. In run 12 the ECO's route ran in rounds until the router's
+checker found no fault on a rerouted net, and revision B was judged by
+sign-off on the same rebuild.
 
 The records are:
 
@@ -63,3 +67,4 @@ The records are:
 * run 9, the clean ``make signoff``: ``006_closure_clean_run.rst``
 * run 10, the closing clean run and the release: ``007_hold_recovery_release.rst``
 * run 11, the rebuild of release 1.0 and revision B as an ECO on it: ``008_revision_b_eco.rst``
+* run 12, revision B routed in rounds, judged by sign-off and handed off: ``009_revision_b_signoff.rst``
