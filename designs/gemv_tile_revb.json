@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_cell.sv",
     "rtl/common/reset_sync.sv",
+    "build/gemv_tile_revb/source/rtl/common/async_reset_sync.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_256x256.sv",
     "rtl/common/memory_bist.sv",
@@ -16,18 +17,18 @@
     "rtl/partition/fp32_accumulator.sv",
     "rtl/partition/partition_control.sv",
     "rtl/partition/gemv_partition.sv",
-    "rtl/tile/handshake_sender.sv",
+    "build/gemv_tile_revb/source/rtl/tile/handshake_sender.sv",
     "rtl/tile/handshake_receiver.sv",
     "build/gemv_tile_revb/source/rtl/tile/ahb_registers.sv",
     "build/gemv_tile_revb/source/rtl/tile/jtag_tap.sv",
-    "rtl/tile/command_control.sv",
-    "rtl/tile/vector_loader.sv",
+    "build/gemv_tile_revb/source/rtl/tile/command_control.sv",
+    "build/gemv_tile_revb/source/rtl/tile/vector_loader.sv",
     "rtl/tile/vector_broadcast.sv",
     "rtl/tile/row_sequencer.sv",
     "rtl/tile/result_collector.sv",
     "rtl/tile/result_streamer.sv",
     "rtl/tile/bist_controller.sv",
-    "rtl/tile/gemv_tile.sv"
+    "build/gemv_tile_revb/source/rtl/tile/gemv_tile.sv"
   ],
   "inc": [],
   "clocks": [
