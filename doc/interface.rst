@@ -20,8 +20,9 @@ a cycle, multiplies the returning weights against the vector, and streams the
 results.
 
 This document describes revision B. Revision A (release 1.0) differs from it
-only at the AHB-Lite slave and in the identification code, as section 14
-lists. The ``REVISION`` register and the IDCODE version field tell the two
+at the AHB-Lite slave, in the identification code, in how a BIST start meets
+an incoming vector and in the reset of the TAP's command sender, as section
+14 lists. The ``REVISION`` register and the IDCODE version field tell the two
 apart.
 
 Rows are processed eight at a time. Round ``n`` covers rows ``8n`` to
@@ -35,9 +36,10 @@ All times in this document are in cycles of the clock named for each port.
 
 The ports of ``gemv_tile`` are listed below by interface. Every input is
 sampled by a register and every output is driven by a register, except the
-clocks, the resets and ``test_mode``. ``cmd_ready`` and ``result_ready`` are
-also the load enables of their stream's output registers, so that a
-transfer can complete every cycle.
+clocks, the resets and ``test_mode``. ``cmd_ready`` is also the load enable
+of the command port's output registers, so that a command can be accepted
+every cycle. The result-out stream sustains one beat every two cycles
+(section 7).
 
 ================  ===  =====  ==========  ========================
 Port              Dir  Width  Clock       Function
@@ -118,22 +120,35 @@ first marked by ``act_first`` and the last by ``act_last``. A source must keep
 the beat stable while ``act_valid`` is high and ``act_ready`` is low.
 
 The loader writes the vector into the next-vector memory and sets the
-vector-ready flag (``STATUS.vector_ready``) when beat 255 is written.
-``act_ready`` is low while the vector-ready flag is set, while the next-vector
-memory is being copied to the partitions, while BIST runs, and while the core
-is in reset. A vector can therefore be loaded while a GEMV runs, and the next
-vector waits in the tile until the next start takes it.
+vector-ready flag (``STATUS.vector_ready``) when beat 255 is written. The flag
+stays set until an accepted start has copied the vector to the partitions. A
+vector can therefore be loaded while a GEMV runs, and the next vector waits in
+the tile until the next start takes it.
+
+``act_ready`` is high except in the following cases:
+
+* while the vector-ready flag is set;
+* in the cycle after beat 254 is taken, and from then on in every other cycle
+  until beat 255 is taken;
+* for three cycles when a ``START_BIST`` command reaches its BIST step, and on
+  until the run ends if the start is accepted (section 9);
+* while BIST runs;
+* while the core is in reset (section 12).
 
 Framing errors are handled as follows.
 
 * A beat with ``act_first`` starts a new vector, and any partly loaded vector
-  is discarded.
+  is discarded without an error.
 * After a core reset, beats are accepted and dropped until one with
   ``act_first`` arrives. Each dropped beat sets ``ERROR.act_dropped``. A vector
   that starts on the first beat after reset is therefore kept whole.
 * ``act_last`` on a beat other than beat 255, or beat 255 without
   ``act_last``, discards the vector and sets ``ERROR.act_framing``. Beats are
-  then dropped until the next ``act_first``.
+  then dropped until the next ``act_first``, each setting
+  ``ERROR.act_framing``.
+* A beat without ``act_first`` while no vector is being loaded is dropped and
+  sets ``ERROR.act_framing``, or ``ERROR.act_dropped`` before the first
+  ``act_first`` after a core reset.
 
 5. Column command port
 ======================
@@ -176,6 +191,12 @@ values into a ring of 512 words. Each word goes out as two beats, rows
 The stream is valid and ready, with the usual rules: a beat is held while
 ``result_valid`` is high and ``result_ready`` is low.
 
+The stream sustains one beat every two cycles. The ring is read only once the
+word register is empty, so with ``result_ready`` held high the two beats of a
+word are transferred at consecutive edges and the next word follows two cycles
+later. The 1,024 beats of a full ring take 2,046 cycles from the first
+transfer to the last.
+
 The sequencer starts a round only when a ring word is free, and a word is
 freed when its second beat has been sent. Holding ``result_ready`` low
 therefore stalls the command stream once 512 rounds are waiting, and never
@@ -194,8 +215,9 @@ accepted only when all of the following hold:
 * ``ROUNDS.count`` is from 1 to 512 and ``LATENCY.cycles`` is from 4 to 63.
 
 A refused start sets ``ERROR.start_refused`` and has no other effect. An
-accepted start copies ``ROUNDS`` and ``LATENCY`` into the core domain, and the
-GEMV uses only that copy until its last result has been sent. Register
+accepted start copies the values that ``ROUNDS`` and ``LATENCY`` held when its
+``COMMAND`` write completed into the core domain, and the GEMV uses only that
+copy until its last result has been sent. Register
 writes and a fabric reset during a GEMV therefore change nothing until the
 next start. The accepted start copies the next-vector memory to the four
 partitions in 256 cycles, clears the vector-ready flag, and then issues the
@@ -207,19 +229,26 @@ first command.
 BIST runs March C- on all 19 memories at once, with solid backgrounds:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. A run
 takes about 2,600 core cycles. It is started by ``START_BIST`` from AHB-Lite
-or by the ``BIST_CONTROL`` instruction of the TAP, and is accepted only when
-the tile is idle:
+or by the ``BIST_CONTROL`` instruction of the TAP. When the command reaches its
+BIST step, ``act_ready`` falls at the next edge but one, and the start is
+judged two edges after that. Every beat taken up to and including the edge at
+which ``act_ready`` fell therefore counts toward a partly loaded vector. The
+start is accepted only when the tile is idle:
 
 * no GEMV is running or has results that are not yet sent;
 * no vector is partly loaded, and the vector-ready flag is clear;
 * BIST is not already running.
 
-A refused start sets ``ERROR.bist_refused``. While BIST runs, ``act_ready`` is
-low and GEMV starts are refused. BIST leaves every memory at zero, so a vector
-must be loaded again after it. When the run ends, ``BIST_FAIL`` holds one bit
-for each memory and ``STATUS.bist_done`` rises 64 core cycles later, so the
-fail bits are stable when done is read from either clock. A start also
-clears the fail bits, which therefore read 0 until the run ends.
+A refused start sets ``ERROR.bist_refused``, and ``act_ready`` rises again
+three cycles after it fell, so a vector whose first beats were taken loads
+whole. After an accepted start, ``act_ready`` stays low through the run and a
+vector loads after it. While BIST runs, GEMV starts are refused. BIST leaves
+every memory at zero, so a vector must be loaded again after it. When the run
+ends, ``BIST_FAIL`` holds one bit for each memory and ``STATUS.bist_done``
+rises 64 core cycles later, so the fail bits are stable when done is read from
+either clock. ``STATUS.bist_busy`` stays 1, and ``act_ready`` low, until
+``bist_done`` rises. A start also clears the fail bits, which therefore read 0
+until the run ends.
 
 Each fail bit belongs to one memory, as listed below.
 
@@ -312,14 +341,20 @@ Bit  Name                 Set when
 2    ``unexpected_beat``  a bank beat arrives when none is expected
 3    ``missing_valid``    an expected beat lacks a ``bank_valid`` bit
 4    ``act_dropped``      activation beats were dropped after a core reset
-5    ``act_framing``      a vector had a wrong ``act_first`` or ``act_last``
+5    ``act_framing``      a beat had both ``act_first`` and ``act_last``,
+                          ``act_last`` came on a beat other than beat 255,
+                          beat 255 lacked ``act_last``, or a beat without
+                          ``act_first`` came outside a vector (section 4)
 6    ``psum_late``        a partial sum missed its deadline
-7    ``command_aborted``  a command was in flight across a core reset and
-                          was not performed
+7    ``command_aborted``  an AHB-Lite command was in flight across a core
+                          reset and was not performed
 ===  ===================  ==================================================
 
 Status and error bits reach ``fabric_clk`` and ``tck`` through two-flop
-synchronizers, so a read returns the state of a few cycles earlier.
+synchronizers, so a read returns the state of a few cycles earlier. The core
+sets a command's error bits, or clears them for ``CLEAR_ERRORS``, at least six
+core cycles before it acknowledges the command. ``ERROR`` shows what a command
+did to it (a refusal or a clear) once ``STATUS.command_pending`` reads 0.
 
 10.1 ERROR response
 -------------------
@@ -367,8 +402,9 @@ transfer cancelled by the      A master that drives IDLE in the second cycle
 master                         ends the response there, and the slave is ready
                                with ``hresp`` 0 in the next cycle.
 ``fabric_rst_n`` low in        ``hreadyout`` is 1 and ``hresp`` 0 from the
-either cycle                   first edge that samples ``fabric_rst_n`` low,
-                               which ends the response.
+either cycle, or during a      first edge that samples ``fabric_rst_n`` low,
+held ``COMMAND`` write         which ends the response or the held write. The
+                               held write's command is not sent.
 access in the first cycle      A transfer presented in the first cycle after
 after ``fabric_rst_n`` rises   reset, sampled at the first edge with
                                ``fabric_rst_n`` high, is taken like any other:
@@ -397,7 +433,21 @@ others  ``BYPASS``        ``BYPASS``        bypass
 ======  ================  ================  ===============================
 
 A ``START_BIST`` sent by the TAP while its previous command is still in flight
-is ignored. The data registers are listed below.
+is ignored, and sets no flag. At core_clk 850 MHz and tck up to 50 MHz, a
+command stays in flight for the six tck rising edges that follow the edge
+leaving Update-DR, in whatever TAP states they fall and however long tck
+stops between them. An AHB-Lite command being performed when the TAP's
+command reaches the core can extend this to eight edges.
+
+The TAP's command sender is cleared by ``trst_n``, held clear while the TAP is
+in Test-Logic-Reset, and cleared by the core reset. The core reset clears it
+from the third ``core_clk`` edge of reset and releases it at the second tck
+rising edge after the third ``core_clk`` edge that samples ``core_rst_n``
+high. A ``START_BIST`` sent while the core is in reset, or before that
+release, is dropped, and a TAP command in flight across a core
+reset is dropped without a flag.
+
+The data registers are listed below.
 
 ================  ======  =================================================
 Register          Length  Capture-DR value
@@ -431,7 +481,8 @@ The behaviour of a reset of each domain alone is given below.
 ================  =============================================================
 Reset             Effect
 ================  =============================================================
-``core_rst_n``    Passes through a two-flop synchronizer and one more
+``core_rst_n``    Held low for at least two ``core_clk`` edges. Passes
+                  through a two-flop synchronizer and one more
                   register. Resets the sequencer, the partitions, the loader,
                   the ring (unsent results are lost), the configuration copy,
                   the error bits and BIST. ``cmd_valid``, ``result_valid`` and
@@ -440,11 +491,13 @@ Reset             Effect
                   behind them leaves reset. A transfer in the first three
                   cycles of reset can still be accepted, and is lost with the
                   rest of the core state. Bank beats still in flight are
-                  dropped with ``ERROR.unexpected_beat``. A command whose
-                  request is high when the core leaves reset is acknowledged
-                  without being performed, and sets ``ERROR.command_aborted``.
-                  The core takes a new command only after it has seen the
-                  request low.
+                  dropped. Those that arrive from the fourth edge after the
+                  reset ends set ``ERROR.unexpected_beat``, and earlier ones
+                  set nothing. An AHB-Lite command whose request is high
+                  when the core leaves reset is acknowledged without being
+                  performed, and sets ``ERROR.command_aborted``. The core
+                  takes a new command only after it has seen the request
+                  low. A TAP command is dropped (section 11).
 ``fabric_rst_n``  Held low for at least two ``fabric_clk`` edges, released on an
                   edge and registered once. Resets the AHB-Lite registers
                   and the fabric half of the handshake. After a pulse of
@@ -479,7 +532,9 @@ top's. The chain definitions are delivered with the layout.
 Revision A is release 1.0 (commit 33e97df). Revision B is built from it as an
 engineering change on its final tile layout, with the partitions, the pins,
 the outline, the placement of every revision A cell and the clock tree kept.
-The differences seen at the ports are listed below.
+The differences seen at the ports are listed below. Revision A keeps two
+defects that revision B corrects, at a BIST start and in the reset of the
+TAP's command sender.
 
 =====================  =====================  ===============================
 Item                   Revision A             Revision B
@@ -495,4 +550,22 @@ write to a read-only   ignored, OKAY          ERROR
 register
 0x01C                  unmapped, reads 0      ``REVISION``, reads 0x2
 IDCODE                 0x1047_E0F1            0x2047_E0F1 (version 0x2)
+``act_ready`` at a     not held, the start    held low for three cycles
+BIST start             is judged at once.     while the start is judged
+                       One or two beats       (sections 4 and 9)
+                       taken just then are
+                       dropped without an
+                       error, and the vector
+                       is not loaded
+                       (defect)
+TAP command sender     cleared by ``trst_n``  also cleared by the core reset
+reset                  only, so ``trst_n``    and in Test-Logic-Reset
+                       must be asserted at    (section 11)
+                       power-up (defect)
+TAP ``START_BIST``     waits and is           dropped
+sent during a core     performed after the
+reset                  reset
+TAP command in         sets                   dropped without a flag
+flight across a core   ``command_aborted``
+reset                  (ERROR bit 7)
 =====================  =====================  ===============================
