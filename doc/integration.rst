@@ -120,9 +120,10 @@ fabric_clk  115.0     85.4      69.3
 tck         87.7      63.7      50.4
 ==========  ========  ========  ========
 
-``cmd_ready`` and ``result_ready`` each act as the load
-enable of their own output register, so one command and one result beat can
-pass every cycle. They are still timed against the 590 ps budget.
+``cmd_ready`` acts as the load enable of the command port's output register,
+so one command can pass every cycle. The result-out stream sustains one beat
+every two cycles (interface document, section 7). Both ready inputs are timed
+against the 590 ps budget.
 
 5. Resets
 =========
@@ -134,12 +135,12 @@ gives the full behaviour.
 ================  ===========  ================================================
 Reset             Release      Effect of a reset of this domain alone
 ================  ===========  ================================================
-``core_rst_n``    any time     Resets the datapath, sequencer, loader, ring,
-                               error bits and BIST. Unsent results are lost,
-                               bank beats in flight are dropped with
-                               ``ERROR.unexpected_beat``, and the vector must
-                               be loaded again. The stream ports stop
-                               accepting at the third edge of reset.
+``core_rst_n``    any time,    Resets the datapath, sequencer, loader, ring,
+                  held low     error bits, BIST and the TAP's command sender.
+                  for at       Unsent results are lost, bank beats in flight
+                  least two    are dropped, and the vector must be loaded
+                  core_clk     again. The stream ports stop accepting at the
+                  edges        third edge of reset.
 ``fabric_rst_n``  on a rising  Resets the AHB-Lite registers. A running GEMV
                   edge of      or BIST goes on with its own copy of the
                   fabric_clk   configuration. The first transfer after the
@@ -149,6 +150,15 @@ Reset             Release      Effect of a reset of this domain alone
 
 No reset replays a command across a crossing, because the other side holds
 its half of each handshake idle while the reset is asserted.
+
+Revision A clears the TAP's command sender by ``trst_n`` alone. It therefore
+needs ``trst_n`` asserted at power-up, before tck runs and before
+``core_rst_n`` is released. Otherwise the sender can come up with a request,
+which the core answers as an aborted command (``ERROR`` reads 0x80 and no
+command is performed), or start a BIST run on the first tck edges. Revision B
+needs no ``trst_n`` pulse at power-up if tck gives five cycles with tms high
+while ``core_rst_n`` is still low, so that the TAP reaches Test-Logic-Reset
+while its command sender is held clear.
 
 6. Software sequence
 ====================
@@ -160,7 +170,8 @@ A GEMV is run as follows.
 2. Send the 4,096-element vector on the activation-in stream, with
    ``act_first`` on beat 0 and ``act_last`` on beat 255, and wait for
    ``STATUS.vector_ready``.
-3. Write ``COMMAND.START_GEMV`` and check ``ERROR.start_refused``.
+3. Write ``COMMAND.START_GEMV``, wait until ``STATUS.command_pending`` reads
+   0, and check ``ERROR.start_refused``.
 4. Read the results from the result-out stream. ``result_last`` marks the
    last beat of the GEMV.
 
@@ -205,7 +216,11 @@ Code    Instruction       Function
 0001    ``IDCODE``        reads 0x2047_E0F1 on revision B and
                           0x1047_E0F1 on revision A (selected after
                           reset)
-1000    ``BIST_CONTROL``  Update-DR with 1 starts BIST
+1000    ``BIST_CONTROL``  Update-DR with 1 starts BIST. The start stays
+                          in flight for six tck rising edges after
+                          Update-DR (up to eight while an AHB-Lite
+                          command is performed), and a start sent in
+                          that time is ignored without a flag.
 1001    ``BIST_STATUS``   reads fail bits 18:0, busy, done and refused
 others  ``BYPASS``        1-bit bypass
 ======  ================  ===========================================
