@@ -155,10 +155,14 @@ Revision A clears the TAP's command sender by ``trst_n`` alone. It therefore
 needs ``trst_n`` asserted at power-up, before tck runs and before
 ``core_rst_n`` is released. Otherwise the sender can come up with a request,
 which the core answers as an aborted command (``ERROR`` reads 0x80 and no
-command is performed), or start a BIST run on the first tck edges. Revision B
-needs no ``trst_n`` pulse at power-up if tck gives five cycles with tms high
-while ``core_rst_n`` is still low, so that the TAP reaches Test-Logic-Reset
-while its command sender is held clear.
+command is performed), or start a BIST run on the first tck edges.
+
+Revision B needs no ``trst_n`` pulse at power-up. Its core reset clears the
+command sender, and the TAP must then be reset by five tck cycles with tms
+high before it is used, as IEEE 1149.1 requires when ``trst_n`` is not
+asserted. A start that the TAP's power-up state sends on the way to
+Test-Logic-Reset cannot raise its request before the eighth tck edge after
+the sender's release, and Test-Logic-Reset clears it first.
 
 6. Software sequence
 ====================
