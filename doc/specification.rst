@@ -133,7 +133,10 @@ Clock           Period    Reset                   Setup unc.  Hold unc.
 Every register behind ``core_rst_n`` and ``fabric_rst_n`` has a synchronous
 reset, because no ASAP7 scan flop has an asynchronous one. The TAP keeps the
 asynchronous ``trst_n`` of IEEE 1149.1 and is left out of the scan chains, so
-that scan shift can never reset or move the TAP that controls the test.
+that scan shift can never reset or move the TAP that controls the test. In
+revision B the core reset also clears the TAP's command sender, at once and
+released by a two-flop synchronizer on ``tck``, so that the sender is clear
+from power-up whether or not ``trst_n`` was asserted.
 
 The four modes are set by case analysis as given below.
 
@@ -276,8 +279,8 @@ with the test enable driven by ``scan_enable``.
 The TAP's registers stay out of the chains. They are clocked by ``tck`` and
 cleared by the asynchronous ``trst_n`` that IEEE 1149.1 requires, and no
 ASAP7 scan flop has an asynchronous reset. The TAP must also keep its
-instruction while the tester shifts the chains, so its 114 registers are not
-scanned.
+instruction while the tester shifts the chains, so its 114 registers (and the
+two that revision B adds) are not scanned.
 
 Memory BIST runs March C- at 850 MHz on all 19 SRAMs in parallel, with one
 engine in each partition and one at the top. It takes about 2,600 cycles and
@@ -313,9 +316,10 @@ Sustained throughput                      at least 95% of 4 MACs a lane
 =============
 
 Release 1.0 (commit 33e97df) is revision A. Revision B changes the AHB-Lite
-slave and the identification codes (section 14 of the interface document)
-and is built as an engineering change order on release 1.0's final tile
-layout. Release 1.0's RTL, testbench and scripts stay as they are, so that
+slave and the identification codes, holds ``act_ready`` low while a BIST
+start is judged, and clears the TAP's command sender by the core reset and
+in Test-Logic-Reset (section 14 of the interface document). It is built as
+an engineering change order on release 1.0's final tile layout. Release 1.0's RTL, testbench and scripts stay as they are, so that
 ``make signoff`` still rebuilds revision A. The change is kept in ``eco/``
 as follows.
 
@@ -326,8 +330,8 @@ Item                                    Contents
                                         copy of ``rtl/``
 ``eco/revision_b_bench.patch``          the testbench change, applied to a
                                         copy of ``tb/``
-``eco/settings.tcl``                    the changed endpoints and the new
-                                        register's neighbour in its chain
+``eco/settings.tcl``                    the changed endpoints and each new
+                                        register's neighbour
 ``eco/cones.tcl``                       fan-in cones of the changed endpoints
                                         in the patched tile's synthesis
 ``eco/netlist.tcl``                     the cones built into a copy of 1.0's
@@ -349,7 +353,9 @@ Item                                    Contents
 
 The partitions are not rebuilt. The pins, pin order, outline, the place of
 every 1.0 cell and the clock tree stay. New registers are scan flops, each
-stitched into the chain of the register it joins. The ECO's own bounds are
+stitched into the chain of the register it joins, except the two flops of
+the TAP's new reset synchronizer, which stay out of the chains with the rest
+of the TAP (section 9). The ECO's own bounds are
 no 1.0 cell moved, at most 400 cells added and at most 1,500 nets rerouted,
 with the tile's hold buffers still within 10% of its cell area.
 

@@ -197,14 +197,23 @@ proc key_net {key} {
 # ----------------------------------------------------------------------------
 # Each is built as its scan twin beside a register of its own clock, on that
 # register's clock net and scan enable, and joins that register's chain
-# right behind it.
+# right behind it. An unscanned one takes its synthesized cell and the
+# clock net alone.
 
 set chain_insertions {}
 foreach entry $new_registers {
     lassign $entry register name master pins
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> drive vt]} { error "eco: no scan twin for $master" }
     set neighbour_name [dict get $eco_register_neighbours $register]
     set neighbour [dict get $registers $neighbour_name]
+    if {$register in $eco_unscanned_registers} {
+        set inst [new_cell $master $name]
+        dict set registers $register $inst
+        [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+        key_net [list register $register QN]
+        puts $log "register $name ($master) unscanned beside [$neighbour getName] on [[[$neighbour findITerm CLK] getNet] getName]"
+        continue
+    }
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> drive vt]} { error "eco: no scan twin for $master" }
     set inst [new_cell SDFHx${drive}_ASAP7_75t_$vt $name]
     dict set registers $register $inst
 

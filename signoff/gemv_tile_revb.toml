@@ -172,6 +172,12 @@ to     = ["u_command_control.u_tap_receiver.u_remote_reset_sync.first_stage"]
 reason = "the core side of the TAP handshake receives the TAP reset through a two-flop synchronizer and holds its half idle while it is asserted"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_core_reset.third_stage"]
+to     = ["u_jtag_tap.u_sender_reset.*"]
+reason = "the core reset clears the TAP's command sender through a synchronizer that asserts at once and releases on the second tck edge, so that the sender is clear from power-up whether or not trst_n was asserted"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_ahb_registers.fabric_reset_n_out", "u_core_reset.third_stage"]
 reason = "each side of a handshake receives the other side's reset through a two-flop synchronizer and holds its half idle while it is asserted"
