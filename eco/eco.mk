@@ -124,7 +124,7 @@ $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/reports/nets_t
 # faults against them, so the nets of each fault found on a rerouted net are
 # routed again in a further round, from the spliced database.
 ECO_ROUTE_LEFS   := $(CELL_LEFS) $(ECO_MACRO_LEFS)
-ECO_ROUTE_ROUNDS ?= 6
+ECO_ROUTE_ROUNDS ?= 8
 
 $(ECO_BUILD)/stamps/route: $(ECO_BUILD)/placed.odb FORCE
 	$(call stamp,$(ECO_BUILD)/placed.odb $(ECO_BUILD)/placed.def $(ECO_BUILD)/reports/nets_to_route.txt \
@@ -150,12 +150,14 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/stamps/route
 	@for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
 	    new_cells=; [ $$round -eq 1 ] && new_cells=$(ECO_BUILD)/reports/new_cells.txt; \
 	    $(call eco_round,route_$$round,FLOW_HOME=$(FLOW_HOME) DEF=$(ECO_ROUND)/spliced.def MACRO_LEFS="$(ECO_MACRO_LEFS)" \
-	        NETS=$(ECO_ROUND)/route_again.txt NEW_CELLS=$$new_cells DRC_REPORT=$(ECO_BUILD)/reports/route_drc.rpt \
+	        NETS=$(ECO_ROUND)/route_again.txt NEW_CELLS=$$new_cells KEEP_OUT=$(ECO_ROUND)/keep_out.txt \
+	        DRC_REPORT=$(ECO_BUILD)/reports/route_drc.rpt \
 	        OUTPUT=$(ECO_ROUND)/wires.json,$(OPENROAD) -python -exit $(ECO_DIR)/route_held.py); \
 	    [ $$status -eq 0 ] || { tail -n 20 $(ECO_BUILD)/logs/route_$$round.log; exit 1; }; \
 	    $(call eco_round,splice_$$round,INPUT=$(ECO_ROUND)/spliced.odb WIRES=$(ECO_ROUND)/wires.json \
 	        ANTENNA_REPORT=$(ECO_BUILD)/reports/antennas.rpt CHECK_REPORT=$(ECO_BUILD)/reports/route_check.rpt \
 	        REROUTED=$(ECO_BUILD)/reports/rerouted_nets.txt ROUTE_AGAIN=$(ECO_ROUND)/route_again.txt \
+	        KEEP_OUT=$(ECO_ROUND)/keep_out.txt \
 	        NEXT_DEF=$(ECO_ROUND)/spliced.def OUTPUT=$(ECO_ROUND)/spliced_next.odb,\
 	        $(OPENROAD) -python -exit $(ECO_DIR)/splice_wires.py); \
 	    grep '^splice_wires: checker' $(ECO_BUILD)/logs/splice_$$round.log; \

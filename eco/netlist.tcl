@@ -299,10 +299,13 @@ foreach entry $endpoints {
 # Cells of the released cones that now drive nothing are removed, back to
 # the registers and ports. Registers, macros and the clock tree stay.
 
+# A net can be listed more than once (the sender's reset pins shared one),
+# and a destroyed net's handle must not be read again.
 set removed {}
+set destroyed [dict create]
 while {[llength $orphans]} {
     set orphans [lassign $orphans net]
-    if {[catch {$net getName}]} continue
+    if {[dict exists $destroyed $net]} continue
     if {[llength [$net getBTerms]]} continue
     set loads 0
     foreach iterm [$net getITerms] {
@@ -311,6 +314,7 @@ while {[llength $orphans]} {
     if {$loads} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+        dict set destroyed $net 1
         odb::dbNet_destroy $net
         continue
     }
@@ -323,6 +327,7 @@ while {[llength $orphans]} {
     }
     lappend removed [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
+    dict set destroyed $net 1
     odb::dbNet_destroy $net
     lappend orphans {*}$inputs
 }

@@ -188,6 +188,22 @@ for net in held:
     odb.dbWire_destroy(wire)
     net.setSpecial()
 
+# Boxes of earlier faults against clock wires, grown by KEEP_OUT_HALO um,
+# are obstructions on their layer, so that no routed corner comes back there
+halo = int(float(os.environ.get("KEEP_OUT_HALO", "0.03")) * block.getDbUnitsPerMicron())
+keep_outs = 0
+if os.environ.get("KEEP_OUT") and os.path.exists(os.environ["KEEP_OUT"]):
+    with open(os.environ["KEEP_OUT"]) as stream:
+        for line in stream:
+            layer_name, *corners = line.split()
+            layer = block.getTech().findLayer(layer_name)
+            if layer is None or len(corners) != 4:
+                sys.exit(f"route_held: unparsed keep-out line {line.strip()}")
+            x0, y0, x1, y1 = map(int, corners)
+            odb.dbObstruction_create(block, layer, x0 - halo, y0 - halo, x1 + halo, y1 + halo)
+            keep_outs += 1
+print(f"route_held: {keep_outs} keep-out boxes")
+
 held_names = {net.getName() for net in held}
 for name in freed:
     print(f"route_held: freed {name}, whose wire lies over a new cell")

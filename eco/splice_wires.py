@@ -5,6 +5,7 @@
 
 import json
 import os
+import re
 import sys
 import time
 
@@ -286,7 +287,11 @@ def marker_net(source):
     return block.findNet(name) or block.findNet(name.replace("\\", ""))
 
 
+# A fault against a clock net recurs, because the clock net stays held and
+# its wire stays special. Its box is kept out of the next rounds' routing.
+box_pattern = re.compile(r"\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
 route_again = set()
+keep_out = []
 release_faults = 0
 stuck = []
 for kind, sources, where in markers:
@@ -301,6 +306,12 @@ for kind, sources, where in markers:
     print(f"splice_wires: fault {kind}: {' '.join(sources)} at {where}")
     if not free:
         stuck.append(kind)
+    if len(free) < len(nets):
+        match = box_pattern.search(where)
+        if match is None:
+            sys.exit(f"splice_wires: unparsed marker box {where}")
+        corners = [round(float(value) * margin) for value in match.groups()[:4]]
+        keep_out.append(f"{match.group(5)} {' '.join(map(str, corners))}\n")
 
 print(f"splice_wires: checker over {[round(value / margin, 1) for value in extent]} um: {marker_count} markers, "
       f"{release_faults} among release 1.0's wiring alone, {marker_count - release_faults} on rerouted nets, "
@@ -313,6 +324,8 @@ if mismatches or stuck:
 if route_again:
     with open(os.environ["ROUTE_AGAIN"], "w") as stream:
         stream.writelines(f"{name}\n" for name in sorted(route_again))
+    with open(os.environ["KEEP_OUT"], "a") as stream:
+        stream.writelines(keep_out)
     next_def = os.environ["NEXT_DEF"]
     if design.evalTclString(f"catch {{write_def {next_def}}} message") != "0":
         sys.exit(f"splice_wires: write_def failed: {design.evalTclString('set message')}")
