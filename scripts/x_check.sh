@@ -5,15 +5,19 @@
 # ============================================================================
 # Four-state Icarus run of the synthesized tile, or of its RTL when no netlist
 # exists. TILE_NETLIST and PARTITION_NETLIST override the synthesized
-# netlists, WORK the scratch folder. Exits 1 on an unknown output and 2 when
-# the run cannot be made.
+# netlists, DESIGN the design file whose RTL is read without them, WORK the
+# scratch folder. TRST_HIGH=1 powers up with trst_n high throughout and tck
+# stopped until the core and fabric resets have ended. Exits 1 on an unknown
+# output and 2 when the run cannot be made.
 
 set -u
 project=$(cd "$(dirname "$0")/.." && pwd)
 resolve() { [ -n "$1" ] && realpath -m "$1"; }
 tile_netlist=$(resolve "${TILE_NETLIST:-$project/build/gemv_tile/synth/gemv_tile.v}")
 partition_netlist=$(resolve "${PARTITION_NETLIST:-$project/build/gemv_partition/synth/gemv_partition.v}")
+design_file=$(resolve "${DESIGN:-$project/designs/gemv_tile.json}")
 work=$(resolve "${WORK:-$project/build/checks/x_check}")
+trst_high=${TRST_HIGH:-0}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 give_up() {
@@ -53,9 +57,9 @@ if [ -r "$tile_netlist" ] && [ -r "$partition_netlist" ]; then
     sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$tile_netlist" "$partition_netlist" > design.v \
         || give_up "cannot copy the netlists"
 else
-    source="RTL (no synthesized netlist)"
+    source="RTL of $design_file (no synthesized netlist)"
     files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-        "$project/designs/gemv_tile.json" "$project") || give_up "cannot read designs/gemv_tile.json"
+        "$design_file" "$project") || give_up "cannot read $design_file"
     cat > black_boxes.sv <<'EOF'
 (* blackbox *)
 module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in);
@@ -76,23 +80,37 @@ fi
 # ----------------------------------------------------------------------------
 # Every input is driven to a known idle value. The three resets are held for
 # 48 core cycles with all clocks running, then released, and the control
-# outputs are sampled at every falling core_clk edge for 400 cycles.
+# outputs are sampled at every falling core_clk edge for 400 cycles. With
+# TRST_HIGH, trst_n stays high and tck stays low until 50 cycles after the
+# release, then runs five cycles with tms high and six with tms low.
 
 cat > x_check_tb.sv <<'EOF'
 `timescale 1ps/1ps
 module x_check_tb;
 
+  parameter bit TRST_HIGH = 1'b0;
+
   logic core_clk = 0;
   logic fabric_clk = 0;
   logic tck = 0;
+  logic tms = 1;
   logic core_rst_n = 0;
   logic fabric_rst_n = 0;
-  logic trst_n = 0;
+  logic trst_n = TRST_HIGH;
   logic checking = 0;
 
   always #588 core_clk = ~core_clk;
   always #1250 fabric_clk = ~fabric_clk;
-  always #10000 tck = ~tck;
+
+  initial
+    if (!TRST_HIGH)
+      forever #10000 tck = ~tck;
+
+  task automatic tck_cycle(logic mode);
+    tms = mode;
+    #10000 tck = 1;
+    #10000 tck = 0;
+  endtask
 
   wire act_ready;
   wire [127:0] result_data;
@@ -118,7 +136,7 @@ module x_check_tb;
     .cmd_valid(cmd_valid), .cmd_ready(1'b1), .cmd_round(cmd_round), .cmd_row_b(cmd_row_b), .cmd_beat(cmd_beat),
     .hsel(1'b0), .haddr(12'd0), .htrans(2'd0), .hwrite(1'b0), .hsize(3'd2), .hburst(3'd0), .hprot(4'd0),
     .hwdata(32'd0), .hready(1'b1), .hreadyout(hreadyout), .hrdata(hrdata), .hresp(hresp),
-    .tms(1'b1), .tdi(1'b0), .tdo(tdo),
+    .tms(tms), .tdi(1'b0), .tdo(tdo),
     .scan_in(24'd0), .scan_out(scan_out), .scan_enable(1'b0), .test_mode(1'b0));
 
   localparam int COUNT = 7;
@@ -151,6 +169,14 @@ module x_check_tb;
     fabric_rst_n = 1;
     trst_n = 1;
     checking = 1;
+    if (TRST_HIGH)
+      fork
+        begin
+          repeat (50) @(posedge core_clk);
+          repeat (5) tck_cycle(1'b1);
+          repeat (6) tck_cycle(1'b0);
+        end
+      join_none
     repeat (400) @(posedge core_clk);
     checking = 0;
     $display("XCHECK data %0d of 128 result_data bits unknown", $countbits(result_data, 1'bx, 1'bz));
@@ -167,7 +193,7 @@ EOF
 # Compile and run
 # ----------------------------------------------------------------------------
 
-iverilog -g2012 -o sim.vvp -s x_check_tb x_check_tb.sv design.v "${sram_models[@]}" "${cells[@]}" > compile.log 2>&1
+iverilog -g2012 -P x_check_tb.TRST_HIGH=$trst_high -o sim.vvp -s x_check_tb x_check_tb.sv design.v "${sram_models[@]}" "${cells[@]}" > compile.log 2>&1
 [ -s sim.vvp ] || give_up "Icarus could not compile $source (see $work/compile.log)"
 timeout 1800 vvp -n sim.vvp > sim.log 2>&1 || give_up "simulation stopped or timed out (see $work/sim.log)"
 grep -q '^XCHECK done' sim.log || give_up "simulation ended without a result (see $work/sim.log)"
@@ -179,14 +205,24 @@ grep -q '^XCHECK done' sim.log || give_up "simulation ended without a result (se
 echo "design: $source"
 sed -n 's/^XCHECK start /at time 0: /p; s/^XCHECK data /at the end: /p' sim.log
 grep '^XCHECK unknown' sim.log | sed 's/^XCHECK /first /'
-failed=$(grep '^XCHECK signal' sim.log | awk '$6 != 0' | wc -l)
 samples=$(awk '/^XCHECK done/ {print $3}' sim.log)
 signals=$(grep -c '^XCHECK signal' sim.log)
 [ "$signals" -eq 7 ] || give_up "expected 7 signals in $work/sim.log, found $signals"
+
+# With trst_n high nothing resets the TAP controller, and a four-state run
+# keeps its state unknown through any tms sequence, so tdo is left out.
+judged=7
+scenario="after reset"
+if [ "$trst_high" = 1 ]; then
+    judged=6
+    scenario="after reset with trst_n high"
+    grep '^XCHECK signal tdo ' sim.log | sed 's/^XCHECK signal /not judged: /'
+fi
+unknown=$(grep '^XCHECK signal' sim.log | awk -v judged="$judged" '$6 != 0 && (judged == 7 || $3 != "tdo") {print $3}')
+failed=$(echo -n "$unknown" | grep -c .)
 if [ "$failed" -eq 0 ]; then
-    echo "PASS x_check  7 control outputs known in all $samples samples after reset"
+    echo "PASS x_check  $judged control outputs known in all $samples samples $scenario"
     exit 0
 fi
-names=$(grep '^XCHECK signal' sim.log | awk '$6 != 0 {print $3}' | paste -sd ' ')
-echo "FAIL x_check  $failed of 7 control outputs unknown after reset: $names"
+echo "FAIL x_check  $failed of $judged control outputs unknown $scenario: $(echo "$unknown" | paste -sd ' ')"
 exit 1
