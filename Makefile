@@ -53,7 +53,8 @@ ECO_SIGNOFF_THREADS ?= 8
 ECO_FLOW_THREADS ?= 4
 
 REVB_CHECKS = TILE_DB=$(ECO_FINAL).odb TILE_CHAINS=$(ECO_BUILD)/scan_chains.txt \
-    TILE_SIGNOFF=$(BUILD_DIR)/signoff/gemv_tile-revb CHECKS_BUILD=$(BUILD_DIR)/checks_revb
+    TILE_SIGNOFF=$(BUILD_DIR)/signoff/gemv_tile-revb CHECKS_BUILD=$(BUILD_DIR)/checks_revb \
+    X_CHECK_DESIGN=$(PROJECT_DIR)/designs/gemv_tile_revb.json X_CHECK_TRST_HIGH=1
 
 .PHONY: signoff
 signoff:

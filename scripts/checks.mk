@@ -88,11 +88,20 @@ check-timing-flat:
 	    IDEAL_CLOCKS=$(IDEAL_CLOCKS) $(STA) -no_init -exit $(CHECKS_DIR)/check_timing_flat.tcl
 
 # On the final netlists of both sign-off runs once they exist, else on the
-# synthesized ones
+# synthesized ones, else on the RTL of X_CHECK_DESIGN. X_CHECK_TRST_HIGH=1
+# adds a power-up with trst_n high throughout.
+X_CHECK_DESIGN    ?= $(CHECKS_PROJECT)/designs/gemv_tile.json
+X_CHECK_TRST_HIGH ?= 0
+X_CHECK_INPUTS     = FLOW_HOME=$(FLOW_HOME) DESIGN=$(X_CHECK_DESIGN) \
+    $(if $(FLAT_FROM_DATABASES),,TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v)
+
 check-x:
-	env WORK=$(CHECKS_BUILD)/x_check FLOW_HOME=$(FLOW_HOME) \
-	    $(if $(FLAT_FROM_DATABASES),,TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v) \
-	    $(CHECKS_DIR)/x_check.sh
+	@status=0; \
+	env WORK=$(CHECKS_BUILD)/x_check $(X_CHECK_INPUTS) $(CHECKS_DIR)/x_check.sh || status=1; \
+	if [ "$(X_CHECK_TRST_HIGH)" = 1 ]; then \
+	    env WORK=$(CHECKS_BUILD)/x_check_trst_high TRST_HIGH=1 $(X_CHECK_INPUTS) $(CHECKS_DIR)/x_check.sh || status=1; \
+	fi; \
+	exit $$status
 
 # Shift through every chain of each level, the tile with the partitions'
 # netlists inside
