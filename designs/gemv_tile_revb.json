@@ -91,10 +91,10 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=tap_reset",
+      "+test=tap_reset,tap_core_reset",
       "+test=bist_tap",
       "+test=bist_stuck64",
-      "+test=bist_stuck256",
+      "+test=bist_stuck256,bist_first_beats",
       "+test=specials",
       "+test=errors,ahb_errors",
       "+test=register_map"

@@ -226,7 +226,22 @@
  
    localparam logic [2:0] START_GEMV   = 3'b001;
    localparam logic [2:0] START_BIST   = 3'b010;
-@@ -484,6 +497,103 @@
+@@ -47,6 +60,14 @@
+   // 64 cycles after the engines stop.
+   localparam int BIST_CYCLES = 10 * 256 + 64;
+ 
++  // Beat 0 of a vector follows a START_BIST write by 0 to LAST_SPACING core
++  // cycles. On the mended tile a sweep of 0 to 23 at four phases refused
++  // every start with beat 0 up to 5 cycles behind the write and ran BIST from
++  // 6 on, and the tile before the mend lost beats next to that boundary.
++  // Eleven leaves six cycles to spare, and each spacing above the boundary
++  // costs two BIST runs.
++  localparam int LAST_SPACING = 11;
++
+   localparam logic [3:0] IDCODE       = 4'b0001;
+   localparam logic [3:0] BIST_CONTROL = 4'b1000;
+   localparam logic [3:0] BIST_STATUS  = 4'b1001;
+@@ -484,6 +505,103 @@
      status = out[31:0];
    endtask
  
@@ -330,7 +345,206 @@
    // BIST through AHB-Lite, with act_ready watched while it runs
    task automatic run_bist_ahb(logic [18:0] expected_fail);
      logic [31:0] data;
-@@ -1102,29 +1212,340 @@
+@@ -523,6 +641,25 @@
+     clear_errors();
+   endtask
+ 
++  // Phase of core_clk, as a fraction of its period after its last rising edge
++  realtime core_edge_time = 0.0;
++
++  always @(posedge core_clk)
++    core_edge_time = $realtime;
++
++  function automatic real core_phase(realtime at);
++    real offset;
++    offset = (at - core_edge_time) / core_period;
++    return offset - $floor(offset);
++  endfunction
++
++  function automatic bit in_window(real value, real start);
++    real offset;
++    offset = value - start;
++    offset = offset - $floor(offset);
++    return offset < 0.125;
++  endfunction
++
+   // Reset values of the registers
+   task automatic expect_reset_values(string where);
+     expect_register(ID_ADDRESS, ID_VALUE, {"ID ", where});
+@@ -849,7 +986,8 @@
+       core_cycles(120);
+       expect_status(BIST_BUSY, 7'h00, "after a core reset with tck stopped");
+     end
+-    expect_errors(COMMAND_ABORTED, "after a core reset with tck stopped");
++    // The core reset clears the TAP's sender, so the request is dropped unflagged
++    expect_errors(8'h00, "after a core reset with tck stopped");
+     repeat (8)
+       u_jtag.go_idle();
+     repeat (3) begin
+@@ -858,8 +996,67 @@
+     end
+     tap_bist_status(status);
+     if (status[21:0] !== 22'd0)
+-      report($sformatf("BIST_STATUS reads %h after the aborted request", status));
+-    expect_errors(COMMAND_ABORTED, "after tck restarts");
++      report($sformatf("BIST_STATUS reads %h after the dropped request", status));
++    expect_errors(8'h00, "after tck restarts");
++  endtask
++
++  // TAP START_BIST sent while the core is in reset, with trst_n high
++  // throughout. The sender is cleared by the core reset, so nothing reaches
++  // the core once it leaves reset.
++  task automatic run_tap_core_reset();
++    logic [63:0] out;
++    logic [31:0] status;
++    int          ready_low;
++    bit          watching;
++
++    wait_status(BUSY | RESULTS_PENDING | BIST_BUSY | COMMAND_PENDING, 7'h00, 20000, "idle tile");
++    tap_ir(BIST_CONTROL);
++
++    // Update-DR with 1 while the core is in reset, then Test-Logic-Reset
++    @(negedge core_clk);
++    core_rst_n = 1'b0;
++    core_cycles(8);
++    tap_dr(64'd1, 1, out);
++    u_jtag.reset_tms();
++    @(negedge core_clk);
++    core_rst_n = 1'b1;
++    core_cycles(3);
++
++    // act_ready watched while tck runs again and after it stops
++    ready_low = 0;
++    watching  = 1'b1;
++    fork
++      while (watching) begin
++        @(negedge core_clk);
++        if (act_ready !== 1'b1)
++          ready_low++;
++      end
++    join_none
++    repeat (6)
++      u_jtag.go_idle();
++    core_cycles(200);
++    watching = 1'b0;
++    if (ready_low != 0)
++      report($sformatf("act_ready low for %0d cycles after a TAP start sent in core reset", ready_low));
++    expect_status(7'h7F, 7'h00, "after a TAP start sent in core reset");
++    tap_bist_status(status);
++    if (status !== 32'd0)
++      report($sformatf("BIST_STATUS reads %h after a TAP start sent in core reset", status));
++    expect_errors(8'h00, "after a TAP start sent in core reset");
++
++    // The sender works again: a TAP start against a partly loaded vector is
++    // refused
++    u_source.send(17, NORMAL_DATA, 0, 9);
++    wait_source();
++    tap_start_bist();
++    core_cycles(100);
++    tap_bist_status(status);
++    if (status !== 32'h0020_0000)
++      report($sformatf("BIST_STATUS reads %h after a TAP start with a partial vector", status));
++    expect_errors(BIST_REFUSED, "after a TAP start with a partial vector");
++    core_reset(3);
++    expect_status(7'h7F, 7'h00, "after the core reset that ends the step");
++    expect_errors(8'h00, "after the core reset that ends the step");
+   endtask
+ 
+   // TAP instructions and a passing BIST through the TAP
+@@ -1004,6 +1201,92 @@
+     expect_errors(8'h00, "after a vector that follows BIST");
+   endtask
+ 
++  // START_BIST from AHB-Lite, then a whole vector whose beat 0 is offered
++  // after spacing core_clk rising edges from the edge that completes the
++  // write. That edge lies at the given phase of core_clk. Either the start is
++  // refused and the vector loads whole, or BIST runs and passes and beat 0 is
++  // taken only after the run.
++  task automatic bist_against_vector(int spacing, real phase, int seed, output bit ran);
++    logic [31:0] error_value;
++    logic [31:0] fail_value;
++    logic [6:0]  status;
++    longint      written;
++    int          beats;
++    int          waited;
++    string       where;
++
++    where = $sformatf("with beat 0 %0d cycles after START_BIST at phase %0.2f", spacing, phase);
++    beats = u_source.accepted;
++    direct_begin();
++    waited = 0;
++    while (!in_window(core_phase($realtime + 2.5 * fabric_period), phase) && waited < 64) begin
++      bus_cycle("waiting for the phase", 1'b1, 1'b0, HTRANS_IDLE);
++      waited++;
++    end
++    bus_cycle({"START_BIST ", where}, 1'b1, 1'b0, HTRANS_NONSEQ, 1'b1, COMMAND_ADDRESS, SIZE_WORD,
++              32'(START_BIST));
++    bus_cycle({"START_BIST data ", where}, 1'b1, 1'b0, HTRANS_IDLE);
++    @(posedge fabric_clk);
++    written = cycle;
++    repeat (spacing)
++      @(posedge core_clk);
++    send_vector(seed);
++    direct_end();
++
++    // Beat 0 may wait for the whole run
++    wait_source(BIST_CYCLES + 600);
++    wait_status(VECTOR_READY, VECTOR_READY, 400, {"vector_ready ", where});
++    if (u_source.accepted - beats != 256)
++      report($sformatf("%0d beats taken %s", u_source.accepted - beats, where));
++    core_cycles(16);
++    read_register(ERROR_ADDRESS, error_value);
++    read_register(BIST_FAIL_ADDRESS, fail_value);
++    read_status(status);
++    ran = status[4];
++    if (error_value == 32'(BIST_REFUSED) && (status & 7'h3F) == VECTOR_READY) begin
++      $display("%s: refused %s", test_name, where);
++    end else if (error_value == 32'd0 && (status & 7'h3F) == (VECTOR_READY | BIST_DONE)
++                 && fail_value == 32'd0) begin
++      $display("%s: ran %s, beat 0 taken %0d cycles after the write", test_name, where,
++               u_source.job_first_cycle - written);
++      if (u_source.job_first_cycle - written < BIST_CYCLES)
++        report($sformatf("beat 0 taken %0d cycles after a BIST start that ran %s",
++                         u_source.job_first_cycle - written, where));
++    end else begin
++      report($sformatf("ERROR %h, STATUS %h, BIST_FAIL %h %s", error_value, status, fail_value, where));
++    end
++
++    // Idle again for the next spacing
++    core_reset(3);
++    core_cycles(8);
++  endtask
++
++  // Spacings of beat 0 behind a START_BIST write
++  task automatic run_bist_first_beats();
++    int refused;
++    int ran_count;
++    bit ran;
++
++    wait_status(BUSY | RESULTS_PENDING | BIST_BUSY | COMMAND_PENDING, 7'h00, 20000, "idle tile");
++    core_reset(3);
++    core_cycles(8);
++
++    refused   = 0;
++    ran_count = 0;
++    for (int spacing = 0; spacing <= LAST_SPACING; spacing++)
++      for (int phase = 0; phase < 2; phase++) begin
++        bist_against_vector(spacing, 0.5 * phase, 16, ran);
++        if (ran)
++          ran_count++;
++        else
++          refused++;
++      end
++    $display("%s: %0d starts refused, %0d run", test_name, refused, ran_count);
++    if (refused == 0 || ran_count == 0)
++      report($sformatf("%0d starts refused and %0d run, so the sweep misses the judging cycle",
++                       refused, ran_count));
++  endtask
++
+   // Flushed inputs and sums, cancellation, rounding carries, overflow,
+   // special weights and infinite activations. The runs tap_reset and
+   // bist_tap carry the vectors with infinities and NaNs in random places.
+@@ -1102,29 +1385,340 @@
      wait_results();
      expect_errors(8'h00, "after CLEAR_ERRORS with START_GEMV");
  
@@ -681,7 +895,7 @@
      logic [11:0] unmapped [4];
      logic [63:0] out;
      logic [63:0] pattern;
-@@ -1133,9 +1554,9 @@
+@@ -1133,9 +1727,9 @@
      logic [31:0] data;
      int          length;
  
@@ -694,7 +908,7 @@
  
      // Reset values
      expect_register(ID_ADDRESS, ID_VALUE, "ID at reset");
-@@ -1145,8 +1566,9 @@
+@@ -1145,8 +1739,9 @@
      expect_register(STATUS_ADDRESS, 32'd0, "STATUS at reset");
      expect_register(ERROR_ADDRESS, 32'd0, "ERROR at reset");
      expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL at reset");
@@ -705,7 +919,7 @@
  
      // Writable fields, one bit set and one bit clear at a time
      for (int i = 0; i < 10; i++) begin
-@@ -1164,18 +1586,18 @@
+@@ -1164,18 +1759,18 @@
      end
      expect_register(ROUNDS_ADDRESS, 32'h1FF, "ROUNDS after the LATENCY writes");
  
@@ -729,7 +943,7 @@
      end
      expect_register(ROUNDS_ADDRESS, 32'h2AA, "ROUNDS after writes to other words");
      expect_register(LATENCY_ADDRESS, 32'h015, "LATENCY after writes to other words");
-@@ -1242,9 +1664,9 @@
+@@ -1242,9 +1837,9 @@
        report($sformatf("BIST_STATUS reads %h after BIST with 256 x 64 faults", status));
  
      // Read-only fields hold their set bits against writes from either port
@@ -742,7 +956,7 @@
      expect_register(STATUS_ADDRESS, 32'(BIST_DONE | BIST_FAILED), "STATUS after writing zeros");
      expect_register(ERROR_ADDRESS, 32'(BIST_REFUSED), "ERROR after writing zeros");
      expect_register(BIST_FAIL_ADDRESS, 32'h0_FFFF, "BIST_FAIL after writing zeros");
-@@ -1292,6 +1714,7 @@
+@@ -1292,6 +1887,7 @@
      expect_register(ROUNDS_ADDRESS, 32'h001, "ROUNDS after a fabric reset");
      expect_register(LATENCY_ADDRESS, 32'h010, "LATENCY after a fabric reset");
      expect_register(BIST_FAIL_ADDRESS, 32'h7_0000, "BIST_FAIL after a fabric reset");
@@ -750,7 +964,7 @@
      expect_status(7'h7F, BIST_DONE | BIST_FAILED, "after a fabric reset");
  
      // A command written while the core is in reset stays pending
-@@ -1325,6 +1748,40 @@
+@@ -1325,6 +1921,42 @@
      expect_errors(8'h00, "after the register map");
    endtask
  
@@ -780,6 +994,8 @@
 +      "errors":        run_errors();
 +      "register_map":  run_register_map();
 +      "ahb_errors":    run_ahb_errors();
++      "bist_first_beats": run_bist_first_beats();
++      "tap_core_reset": run_tap_core_reset();
 +      "ahb_reset_pulse": begin
 +        shortest_fabric_reset = 1;
 +        run_ahb_errors();
@@ -791,7 +1007,7 @@
    // ==========================================================================
    // Sequence
    // ==========================================================================
-@@ -1346,6 +1803,8 @@
+@@ -1346,6 +1978,8 @@
    initial begin
      logic [31:0] data;
      int          total;
@@ -800,7 +1016,7 @@
  
      // Every domain starts in reset. The fabric leaves reset after the core,
      // so the core's side of the handshake first waits for it.
-@@ -1361,21 +1820,15 @@
+@@ -1361,21 +1995,15 @@
      expect_status(7'h7F, 7'h00, "after reset");
      expect_errors(8'h00, "after reset");
  
