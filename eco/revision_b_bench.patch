@@ -391,14 +391,20 @@
 +    expect_errors(8'h00, "after tck restarts");
 +  endtask
 +
++  // Cycles of act_ready low while watched
++  bit ready_watch     = 1'b0;
++  int ready_low_count = 0;
++
++  always @(negedge core_clk)
++    if (ready_watch && act_ready !== 1'b1)
++      ready_low_count++;
++
 +  // TAP START_BIST sent while the core is in reset, with trst_n high
 +  // throughout. The sender is cleared by the core reset, so nothing reaches
 +  // the core once it leaves reset.
 +  task automatic run_tap_core_reset();
 +    logic [63:0] out;
 +    logic [31:0] status;
-+    int          ready_low;
-+    bit          watching;
 +
 +    wait_status(BUSY | RESULTS_PENDING | BIST_BUSY | COMMAND_PENDING, 7'h00, 20000, "idle tile");
 +    tap_ir(BIST_CONTROL);
@@ -414,21 +420,15 @@
 +    core_cycles(3);
 +
 +    // act_ready watched while tck runs again and after it stops
-+    ready_low = 0;
-+    watching  = 1'b1;
-+    fork
-+      while (watching) begin
-+        @(negedge core_clk);
-+        if (act_ready !== 1'b1)
-+          ready_low++;
-+      end
-+    join_none
++    ready_low_count = 0;
++    ready_watch     = 1'b1;
 +    repeat (6)
 +      u_jtag.go_idle();
 +    core_cycles(200);
-+    watching = 1'b0;
-+    if (ready_low != 0)
-+      report($sformatf("act_ready low for %0d cycles after a TAP start sent in core reset", ready_low));
++    ready_watch = 1'b0;
++    if (ready_low_count != 0)
++      report($sformatf("act_ready low for %0d cycles after a TAP start sent in core reset",
++                       ready_low_count));
 +    expect_status(7'h7F, 7'h00, "after a TAP start sent in core reset");
 +    tap_bist_status(status);
 +    if (status !== 32'd0)
