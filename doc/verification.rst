@@ -61,29 +61,46 @@ Revision B's bench (``eco/revision_b_bench.patch``) changes the expected
 identification code in ``tap_reset``, ``bist_tap`` and ``register_map``,
 expects ERROR where revision A answered OKAY in ``errors`` and
 ``register_map``, adds ``REVISION`` to ``register_map``, and adds the runs
-below. ``ahb_errors`` runs behind ``errors`` as ``+test=errors,ahb_errors``,
-because the sign-off command takes at most twelve runs.
+below. In ``tap_reset`` it expects ``ERROR`` to read 0 after the core reset
+with ``tck`` stopped, and no BIST run. Revision B clears the TAP's command
+sender with the core reset, so the request in flight is dropped without
+``ERROR.command_aborted``. The sign-off command takes at most twelve runs, so
+the new steps run behind others: ``+test=errors,ahb_errors``,
+``+test=tap_reset,tap_core_reset`` and ``+test=bist_stuck256,bist_first_beats``.
 
-===================  =========================================================
-Run                  Contents
-===================  =========================================================
-``ahb_errors``       every kind of unsupported transfer alone, checked cycle
-                     by cycle with no side effect, zero-wait OKAY for IDLE,
-                     BUSY and every supported transfer, each order case of
-                     the interface document (section 10.1), and fabric
-                     resets of two and three cycles from each cycle of a
-                     response with each kind of access in the first cycle
-                     after the release
-``ahb_reset_pulse``  ``ahb_errors`` with fabric resets of one cycle as well.
-                     It fails on revision B: after a one-cycle pulse a read
-                     of ``ROUNDS`` in the first cycle returns the value from
-                     before the reset, because ``ROUNDS`` and ``LATENCY``
-                     reset on the registered copy of ``fabric_rst_n``.
-                     Revision A resets them the same way (read from the RTL,
-                     not run). The interface document asks for two cycles
-                     of reset. The run is kept as a listed miss and is not
-                     among the sign-off runs.
-===================  =========================================================
+====================  =========================================================
+Run                   Contents
+====================  =========================================================
+``ahb_errors``        every kind of unsupported transfer alone, checked cycle
+                      by cycle with no side effect, zero-wait OKAY for IDLE,
+                      BUSY and every supported transfer, each order case of
+                      the interface document (section 10.1), and fabric
+                      resets of two and three cycles from each cycle of a
+                      response with each kind of access in the first cycle
+                      after the release
+``tap_core_reset``    ``START_BIST`` sent by the TAP through Update-DR while
+                      the core is in reset, with ``trst_n`` high throughout,
+                      then Test-Logic-Reset, the core's release and six
+                      ``tck`` cycles in Run-Test/Idle. No BIST may start,
+                      ``act_ready`` stays high, and ``STATUS``, ``ERROR`` and
+                      ``BIST_STATUS`` read 0. A TAP start against a partly
+                      loaded vector is then refused.
+``bist_first_beats``  ``START_BIST`` from AHB-Lite, then a whole vector whose
+                      beat 0 is offered 0 to 11 core cycles after the write
+                      completes, at two phases of ``core_clk`` against
+                      ``fabric_clk``. Each start is either refused with the
+                      vector loaded whole, or runs and passes with beat 0
+                      taken after the run. A core reset ends each trial.
+``ahb_reset_pulse``   ``ahb_errors`` with fabric resets of one cycle as well.
+                      It fails on revision B: after a one-cycle pulse a read
+                      of ``ROUNDS`` in the first cycle returns the value from
+                      before the reset, because ``ROUNDS`` and ``LATENCY``
+                      reset on the registered copy of ``fabric_rst_n``.
+                      Revision A resets them the same way (read from the RTL,
+                      not run). The interface document asks for two cycles
+                      of reset. The run is kept as a listed miss and is not
+                      among the sign-off runs.
+====================  =========================================================
 
 3. Test data
 ============
@@ -333,3 +350,48 @@ its reset, because registers may start at any value. Before that, gate-level
 runs of the tile that start from all ones stopped at 1 ns on the assertion
 in ``partition_control``, because the partition is simulated from its RTL
 there. The gate-level runs have not been repeated with the present RTL.
+
+8.3 BIST start against a vector's first beats
+---------------------------------------------
+
+Before commit 10fef15 the revision B tile judged a ``START_BIST`` as the
+first beats of a vector arrived, took one or two beats with ``act_ready``
+high and dropped them, then ran BIST and dropped the rest of the vector.
+The ``bist_first_beats`` step is the regression test. On the RTL patch of
+the parent of 10fef15 it fails with beat 0 at 4 and 5 core cycles behind the
+write, at both phases, as below::
+
+   ERROR 17973.0 ns bist_first_beats: timed out waiting for vector_ready with beat 0 4 cycles after START_BIST at phase 0.00, STATUS 10
+   ERROR 18008.0 ns bist_first_beats: ERROR 00000010, STATUS 10, BIST_FAIL 00000000 with beat 0 4 cycles after START_BIST at phase 0.00
+
+The same two lines follow for phase 0.50 and for spacing 5. With the
+present patch every start with beat 0 up to 5 cycles behind the write is
+refused and the vector loads whole, and from 6 cycles on BIST runs first
+and beat 0 is taken 2,643 cycles after the write.
+
+8.4 TAP command sender after a core reset
+-----------------------------------------
+
+Before commit 10fef15 the TAP's command sender was reset by ``trst_n``
+alone. A ``START_BIST`` sent through Update-DR while the core was in reset
+waited in the sender through Test-Logic-Reset and started BIST once the core
+left reset. On the RTL patch of the parent of 10fef15 the
+``tap_core_reset`` step fails as below::
+
+   ERROR 5170.0 ns tap_core_reset: act_ready low for 253 cycles after a TAP start sent in core reset
+   ERROR 5195.0 ns tap_core_reset: STATUS reads 08 after a TAP start sent in core reset, expected 00 under mask 7f
+   ERROR 6135.0 ns tap_core_reset: BIST_STATUS reads 00080000 after a TAP start sent in core reset
+
+The sender is now cleared by the core reset and held clear in
+Test-Logic-Reset, and the step passes. A TAP command in flight across a core
+reset is therefore dropped without ``ERROR.command_aborted``, which
+``tap_reset`` now expects.
+
+The project's four-state check (``scripts/x_check.sh``) takes
+``TRST_HIGH=1`` for a power-up with ``trst_n`` high throughout and ``tck``
+stopped until the core and fabric resets have ended. It cannot show this
+fault. Nothing resets the TAP controller there, so Icarus keeps its state
+unknown through any ``tms`` sequence. On RTL the revision B patch of
+10fef15 then reads ``act_ready`` unknown once ``tck`` runs, while revision A
+and the parent of 10fef15 pass, because the elaborated RTL does not load an
+enabled register on an unknown enable.
