@@ -71,7 +71,9 @@ R4  The first whole vector after every core reset  high      ``act_first``; afte
     is discarded                                             dropped only until ``act_first``
 R5  With TCK stopped, a core reset makes a raised  high      after reset the receiver acknowledges a        run ``tap_reset``
     TAP request look new, so BIST runs again                 request that is already high without
-    unasked                                                  performing it, and sets ``command_aborted``
+    unasked                                                  performing it, and sets ``command_aborted``.
+                                                             Revision B clears the TAP's sender with the
+                                                             core reset instead
 ==  =============================================  ========  =============================================  ====================
 
 The first full pass (runs 5 to 7 in ``runs/``) gave the covers marked for

@@ -354,44 +354,21 @@ there. The gate-level runs have not been repeated with the present RTL.
 8.3 BIST start against a vector's first beats
 ---------------------------------------------
 
-Before commit 10fef15 the revision B tile judged a ``START_BIST`` as the
-first beats of a vector arrived, took one or two beats with ``act_ready``
-high and dropped them, then ran BIST and dropped the rest of the vector.
-The ``bist_first_beats`` step is the regression test. On the RTL patch of
-the parent of 10fef15 it fails with beat 0 at 4 and 5 core cycles behind the
-write, at both phases, as below::
+Revision B refuses the start up to 5 cycles and runs BIST first from 6
+cycles, so the sweep of ``bist_first_beats`` covers the cycle in which the
+start is judged with margin on both sides. Run 13's record gives the
+step's failures on the RTL without the BIST hold.
 
-   ERROR 17973.0 ns bist_first_beats: timed out waiting for vector_ready with beat 0 4 cycles after START_BIST at phase 0.00, STATUS 10
-   ERROR 18008.0 ns bist_first_beats: ERROR 00000010, STATUS 10, BIST_FAIL 00000000 with beat 0 4 cycles after START_BIST at phase 0.00
+8.4 TAP command sender at power-up
+----------------------------------
 
-The same two lines follow for phase 0.50 and for spacing 5. With the
-present patch every start with beat 0 up to 5 cycles behind the write is
-refused and the vector loads whole, and from 6 cycles on BIST runs first
-and beat 0 is taken 2,643 cycles after the write.
-
-8.4 TAP command sender after a core reset
------------------------------------------
-
-Before commit 10fef15 the TAP's command sender was reset by ``trst_n``
-alone. A ``START_BIST`` sent through Update-DR while the core was in reset
-waited in the sender through Test-Logic-Reset and started BIST once the core
-left reset. On the RTL patch of the parent of 10fef15 the
-``tap_core_reset`` step fails as below::
-
-   ERROR 5170.0 ns tap_core_reset: act_ready low for 253 cycles after a TAP start sent in core reset
-   ERROR 5195.0 ns tap_core_reset: STATUS reads 08 after a TAP start sent in core reset, expected 00 under mask 7f
-   ERROR 6135.0 ns tap_core_reset: BIST_STATUS reads 00080000 after a TAP start sent in core reset
-
-The sender is now cleared by the core reset and held clear in
-Test-Logic-Reset, and the step passes. A TAP command in flight across a core
-reset is therefore dropped without ``ERROR.command_aborted``, which
-``tap_reset`` now expects.
-
-The project's four-state check (``scripts/x_check.sh``) takes
-``TRST_HIGH=1`` for a power-up with ``trst_n`` high throughout and ``tck``
-stopped until the core and fabric resets have ended. It cannot show this
-fault. Nothing resets the TAP controller there, so Icarus keeps its state
-unknown through any ``tms`` sequence. On RTL the revision B patch of
-10fef15 then reads ``act_ready`` unknown once ``tck`` runs, while revision A
-and the parent of 10fef15 pass, because the elaborated RTL does not load an
-enabled register on an unknown enable.
+The four-state check (``scripts/x_check.sh``) also runs revision B with
+``trst_n`` high and ``tck`` stopped throughout (``TRST_HIGH=1``). The six
+control outputs other than ``tdo`` must be known after reset. ``tdo`` is
+not judged there, because nothing resets it. ``tck`` is not run, because
+without ``trst_n`` a four-state simulation keeps the TAP controller's state
+unknown through any ``tms`` sequence. That five ``tck`` cycles with ``tms``
+high clear a sender that powered up pending rests on reading the RTL
+(integration notes, section 5). On the synthesized netlists the check passes
+on revision B and fails on revision A, where ``act_ready`` becomes unknown
+(run 13).

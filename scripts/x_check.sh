@@ -6,8 +6,8 @@
 # Four-state Icarus run of the synthesized tile, or of its RTL when no netlist
 # exists. TILE_NETLIST and PARTITION_NETLIST override the synthesized
 # netlists, DESIGN the design file whose RTL is read without them, WORK the
-# scratch folder. TRST_HIGH=1 powers up with trst_n high throughout and tck
-# stopped until the core and fabric resets have ended. Exits 1 on an unknown
+# scratch folder. TRST_HIGH=1 powers up with trst_n high and tck stopped
+# throughout. Exits 1 on an unknown
 # output and 2 when the run cannot be made.
 
 set -u
@@ -81,8 +81,9 @@ fi
 # Every input is driven to a known idle value. The three resets are held for
 # 48 core cycles with all clocks running, then released, and the control
 # outputs are sampled at every falling core_clk edge for 400 cycles. With
-# TRST_HIGH, trst_n stays high and tck stays low until 50 cycles after the
-# release, then runs five cycles with tms high and six with tms low.
+# TRST_HIGH, trst_n stays high and tck stays low throughout. tck is not run
+# after the release, because without trst_n a four-state run keeps the TAP
+# controller's state unknown through any tms sequence.
 
 cat > x_check_tb.sv <<'EOF'
 `timescale 1ps/1ps
@@ -105,12 +106,6 @@ module x_check_tb;
   initial
     if (!TRST_HIGH)
       forever #10000 tck = ~tck;
-
-  task automatic tck_cycle(logic mode);
-    tms = mode;
-    #10000 tck = 1;
-    #10000 tck = 0;
-  endtask
 
   wire act_ready;
   wire [127:0] result_data;
@@ -169,14 +164,6 @@ module x_check_tb;
     fabric_rst_n = 1;
     trst_n = 1;
     checking = 1;
-    if (TRST_HIGH)
-      fork
-        begin
-          repeat (50) @(posedge core_clk);
-          repeat (5) tck_cycle(1'b1);
-          repeat (6) tck_cycle(1'b0);
-        end
-      join_none
     repeat (400) @(posedge core_clk);
     checking = 0;
     $display("XCHECK data %0d of 128 result_data bits unknown", $countbits(result_data, 1'bx, 1'bz));
