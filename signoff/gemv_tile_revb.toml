@@ -16,7 +16,7 @@ gds   = "build/gemv_tile_revb/final/gemv_tile.gds"
 
 # release 1.0's final tile, whose pins, outline, cells and clock tree stay.
 # The exceptions are the cells that the netlist stage sweeps, with the
-# names that this check prints, and the one new register.
+# names that this check prints, and the four new registers.
 [frozen]
 start  = "build/gemv_tile/final/gemv_tile.odb"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -39,14 +39,70 @@ except = [
     "u_ahb_registers.g_error_sync[1].u_sync._3_",
     "u_ahb_registers.g_status_sync[1].u_sync._3_",
     "u_ahb_registers.u_sender._174_",
+    "u_command_control._256_",
+    "u_command_control._257_",
+    "u_command_control._258_",
+    "u_command_control._261_",
+    "u_command_control._364_",
+    "u_command_control._365_",
+    "u_command_control._366_",
+    "u_command_control._369_",
+    "u_command_control._370_",
+    "u_command_control._371_",
+    "u_command_control._386_",
+    "u_command_control._387_",
+    "u_command_control._388_",
+    "u_command_control._389_",
+    "u_command_control._390_",
+    "u_command_control._391_",
+    "u_command_control._398_",
+    "u_command_control._399_",
+    "u_command_control._401_",
+    "u_command_control._402_",
+    "u_command_control._423_",
+    "u_command_control.u_fabric_receiver._122_",
+    "u_command_control.u_tap_receiver._51_",
     "u_jtag_tap._339_",
     "u_jtag_tap._340_",
     "u_jtag_tap._450_",
     "u_jtag_tap._451_",
     "u_jtag_tap._452_",
+    "u_jtag_tap.u_sender._32_",
+    "u_jtag_tap.u_sender._33_",
+    "u_jtag_tap.u_sender._34_",
+    "u_jtag_tap.u_sender._35_",
+    "u_jtag_tap.u_sender._36_",
+    "u_jtag_tap.u_sender._37_",
+    "u_jtag_tap.u_sender._38_",
+    "u_jtag_tap.u_sender._40_",
+    "u_jtag_tap.u_sender._41_",
+    "u_jtag_tap.u_sender._42_",
+    "u_jtag_tap.u_sender._43_",
+    "u_jtag_tap.u_sender._44_",
+    "u_jtag_tap.u_sender._45_",
+    "u_jtag_tap.u_sender._46_",
+    "u_jtag_tap.u_sender._47_",
+    "u_jtag_tap.u_sender._48_",
+    "u_jtag_tap.u_sender._49_",
+    "u_jtag_tap.u_sender._50_",
+    "u_jtag_tap.u_sender._51_",
+    "u_jtag_tap.u_sender._57_",
+    "u_jtag_tap.u_sender._58_",
+    "u_jtag_tap.u_sender.u_acknowledge_sync._3_",
+    "u_jtag_tap.u_sender.u_remote_reset_sync._3_",
+    "u_vector_loader._722_",
+    "u_vector_loader._723_",
+    "u_vector_loader._724_",
+    "u_vector_loader._725_",
+    "u_vector_loader._726_",
+    "u_vector_loader._727_",
+    "u_vector_loader.place6641",
     "u_ahb_registers.hresp$_SDFF_PN0_",
+    "u_command_control.bist_hold$_SDFFE_PN0P_",
+    "u_jtag_tap.u_sender_reset.first_stage$_DFF_PN0_",
+    "u_jtag_tap.u_sender_reset.reset_n_out$_DFF_PN0_",
 ]
-reason = "the ECO sweeps the cells of the release cones that revision B replaces (ERROR response, read-data bit 1 and the IDCODE version bits), as eco/netlist.tcl lists them in its changes report, and adds the hresp register to the fabric_clk tree"
+reason = "the ECO sweeps the cells of the release cones that revision B replaces (ERROR response, read-data bit 1, the IDCODE version bits, the BIST step and act_ready, and the TAP command sender's inputs), as eco/netlist.tcl lists them in its changes report, and adds the hresp register to the fabric_clk tree, bist_hold to the core_clk tree and the two flops of the TAP sender's reset synchronizer to the tck tree"
 
 # ECO bounds. The patch's synthesized cones hold 94 cells without their
 # synthesis buffers, plus five port buffers and the hresp register, and hold
