@@ -365,6 +365,8 @@ between them and the wires that it routes. After each splice, the router's
 checker reads the spliced database over the area of every net rerouted so
 far. The nets of each fault that involves a rerouted net are routed again in
 the next round, from the spliced database, with every other wire held. Clock
-nets are never rerouted. Faults among nets that no round has rerouted lie in
-release 1.0's wiring and are only counted. The stage fails after six rounds
-that still leave faults.
+nets are never rerouted, so a fault against a clock wire would come back in
+every round. Its box, grown by 30 nm, is an obstruction on its layer in the
+later rounds instead. Faults among nets that no round has rerouted lie in
+release 1.0's wiring and are only counted. The stage fails after eight
+rounds that still leave faults.

@@ -104,11 +104,12 @@ except = [
 ]
 reason = "the ECO sweeps the cells of the release cones that revision B replaces (ERROR response, read-data bit 1, the IDCODE version bits, the BIST step and act_ready, and the TAP command sender's inputs), as eco/netlist.tcl lists them in its changes report, and adds the hresp register to the fabric_clk tree, bist_hold to the core_clk tree and the two flops of the TAP sender's reset synchronizer to the tck tree"
 
-# ECO bounds. The patch's synthesized cones hold 94 cells without their
-# synthesis buffers, plus five port buffers and the hresp register, and hold
+# ECO bounds. The patch's synthesized cones hold 199 cells without their
+# synthesis buffers, plus five port buffers and four new registers, and hold
 # repair on the corrected partition views pads about 64 partial-sum
-# endpoints with one or two cells each. Each new cell brings about two nets,
-# and the route frees nets that cross new cells or meet rerouted ones.
+# endpoints with one or two cells each (270 cells in all in run 13). Each
+# new cell brings about two nets, and the route frees nets that cross new
+# cells or meet rerouted ones (700 in run 13's route stage).
 [[goal]]
 figure = "cells_moved"
 max    = 0
