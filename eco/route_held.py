@@ -82,8 +82,10 @@ if special:
     sys.exit(f"route_held: {len(special)} listed nets are special, first {special[0]}")
 
 # A held wire on the lowest layers over a new cell can leave one of its pins
-# without access, so such nets are freed and routed too. Clock nets are
-# never freed.
+# without access, so such nets are freed and routed too. A clock net is
+# freed only where its wire, or the bottom of a via, lies on a layer that
+# the new cell itself uses, which would short to the cell's metal, and only
+# a net of the tree (clknet_*), never the trunk or a clock port.
 new_boxes = []
 if os.environ.get("NEW_CELLS"):
     with open(os.environ["NEW_CELLS"]) as stream:
@@ -92,11 +94,16 @@ if os.environ.get("NEW_CELLS"):
             if inst is None:
                 continue
             box = inst.getBBox()
-            new_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            master = inst.getMaster()
+            shapes = [*master.getObstructions(),
+                      *(geometry for mterm in master.getMTerms() for mpin in mterm.getMPins()
+                        for geometry in mpin.getGeometry())]
+            metal = {shape.getTechLayer().getName() for shape in shapes if shape.getTechLayer() is not None}
+            new_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), metal))
 low_layers = {"M1", "M2", "V1", "V2"}
 
 
-def over_new_cell(wire):
+def over_new_cell(wire, clock=False):
     scan = odb.dbWirePathItr()
     scan.begin(wire)
     scan_path = odb.dbWirePath()
@@ -106,13 +113,15 @@ def over_new_cell(wire):
             shape = scan_shape.shape
             if shape.isVia():
                 via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
-                if via.getBottomLayer().getName() not in low_layers:
-                    continue
-            elif shape.getTechLayer().getName() not in low_layers:
+                layer = via.getBottomLayer().getName()
+            else:
+                layer = shape.getTechLayer().getName()
+            if layer not in low_layers:
                 continue
             box = shape.getBox()
             if any(box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0
-                   for x0, y0, x1, y1 in new_boxes):
+                   and (not clock or layer in metal)
+                   for x0, y0, x1, y1, metal in new_boxes):
                 return True
     return False
 
@@ -126,8 +135,10 @@ for net in block.getNets():
     if net.isSpecial():
         continue
     wire = net.getWire()
+    clock = net.getSigType() == "CLOCK"
     if net.getName() not in listed_names and wire is not None and new_boxes \
-            and net.getSigType() != "CLOCK" and over_new_cell(wire):
+            and (not clock or net.getName().startswith("clknet_")) \
+            and over_new_cell(wire, clock):
         freed.append(net.getName())
         listed_names.add(net.getName())
         listed.append(net.getName())
