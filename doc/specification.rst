@@ -365,8 +365,10 @@ between them and the wires that it routes. After each splice, the router's
 checker reads the spliced database over the area of every net rerouted so
 far. The nets of each fault that involves a rerouted net are routed again in
 the next round, from the spliced database, with every other wire held. Clock
-nets are never rerouted, so a fault against a clock wire would come back in
-every round. Its box, grown by 30 nm, is an obstruction on its layer in the
+nets are not rerouted, so a fault against a clock wire would come back in
+every round. The one exception is a net of the clock tree whose held wire
+meets a new cell on a layer that the cell itself uses (ASAP7 flops have M2
+inside), which is freed in the first round. The trunk is never rerouted. Its box, grown by 30 nm, is an obstruction on its layer in the
 later rounds instead. Faults among nets that no round has rerouted lie in
 release 1.0's wiring and are only counted. The stage fails after eight
 rounds that still leave faults.
