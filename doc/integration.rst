@@ -283,13 +283,16 @@ File                      Contents
 ===================================
 
 Release 1.0 (commit 33e97df) is revision A. Revision B adds the AHB-Lite
-ERROR response, the ``REVISION`` register and the IDCODE version 0x2
-(interface document, section 14) as an ECO on release 1.0's final tile, so
-its pins, pin order, outline, partitions and clock tree are those of
-revision A, and every revision A cell keeps its place. Its new ``hresp``
-register is a scan flop behind ``hreadyout`` on chain 23, which grows from
-702 to 703 flops. The revision B run records in ``runs/`` give its
-sign-off state.
+ERROR response, the ``REVISION`` register and the IDCODE version 0x2, holds
+``act_ready`` low while a BIST start is judged, and clears the TAP's command
+sender by the core reset (interface document, section 14). It is an ECO on
+release 1.0's final tile, so its pins, pin order, outline, partitions and
+clock tree are those of revision A, and every revision A cell keeps its
+place. Its new ``hresp`` register is a scan flop behind ``hreadyout`` on
+chain 23 and its ``bist_hold`` register one behind ``bist_start`` on chain
+21, which each grow from 702 to 703 flops. The two flops of the TAP
+sender's reset synchronizer stay out of the chains with the rest of the
+TAP. The revision B run records in ``runs/`` give its sign-off state.
 
 ``make handoff-revb`` builds revision B's views into
 ``build/handoff_revb/``, with the files of section 9, after ``make eco`` and
@@ -305,7 +308,9 @@ judged on the netlist and SPEF. Each view is read back as in section 9.
 The sign-off DRC of the tile runs the kit's deck on the windows that the
 sign-off command samples: on release 1.0 (run 10) 212 of the die's 1,058
 windows of 10 um, and on the partition 36 of its 121 windows. A window
-outside the sample is not checked. On revision B's final database the
+outside the sample is not checked. On run 12's revision B database the
 sampled windows and two further draws of 212 windows each (``--seed 1`` and
-``--seed 2``) passed in run 12. The overlap of the draws was not computed.
+``--seed 2``) passed, and the overlap of the draws was not computed. On run
+13's database, which replaced it, only the sampled windows have been
+checked.
 

@@ -47,6 +47,10 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 11   2f2a913  revision B      ECO, routed   +22.1     0         +8.0       0         0    2,300
 12   39b5326  revision B      ECO, routed   +22.2     0         +8.0       0         0    2,300
 12   b5572d4  revision B      sign-off      +53.4     0         +8.0       0         0    2,300
+13   10fef15  gemv_partition  sign-off      +30.0     0         +1.5       0         0    3,826
+13   10fef15  gemv_tile       ECO, routed   +22.8     0         +8.0       0         0    2,287
+13   6ddd87d  revision B      ECO, routed   +17.8     0         +8.0       0         0    2,305
+13   6ddd87d  revision B      sign-off      +55.2     0         +8.0       0         0    2,305
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 Release 1.0 is commit 33e97df. In run 11 it was rebuilt by a clean
@@ -55,7 +59,10 @@ tile, at 3b8a29c on release 1.0's partition views and at 2f2a913 on the
 corrected ones. Revision B's ECO rows give the flow's figures on its own
 extraction. In run 12 the ECO's route ran in rounds until the router's
 checker found no fault on a rerouted net, and revision B was judged by
-sign-off on the same rebuild.
+sign-off on the same rebuild. In run 13 release 1.0 was rebuilt in an empty
+working build from the files of commit 10fef15, whose release 1.0 sources
+and scripts are those of 33e97df, and revision B, with its two RTL mends,
+was run as an ECO on it and judged by sign-off.
 
 The records are:
 
@@ -68,3 +75,4 @@ The records are:
 * run 10, the closing clean run and the release: ``007_hold_recovery_release.rst``
 * run 11, the rebuild of release 1.0 and revision B as an ECO on it: ``008_revision_b_eco.rst``
 * run 12, revision B routed in rounds, judged by sign-off and handed off: ``009_revision_b_signoff.rst``
+* run 13, revision B with the BIST hold and the TAP sender reset: ``010_revision_b_mends.rst``

@@ -34,17 +34,17 @@ gemv_tile,wire_length_um,402748
 gemv_tile-revb,bench_cycles,2619
 gemv_tile-revb,bench_lanes,16
 gemv_tile-revb,bench_macs_per_cycle,61.88
-gemv_tile-revb,cell_area_um2,2299.78
+gemv_tile-revb,cell_area_um2,2305.07
 gemv_tile-revb,core_area_um2,101655
 gemv_tile-revb,die_area_um2,102387
-gemv_tile-revb,excepted_endpoints,2552
+gemv_tile-revb,excepted_endpoints,2548
 gemv_tile-revb,exceptions,17
-gemv_tile-revb,hold_slack_ns,0.008019
+gemv_tile-revb,hold_slack_ns,0.00801
 gemv_tile-revb,mac_utilization,0.966875
 gemv_tile-revb,max_delays_ns,11.176
 gemv_tile-revb,period_ns,1.176
-gemv_tile-revb,power_mw,162.602
-gemv_tile-revb,setup_slack_ns,0.05343
-gemv_tile-revb,synth_cells,11215
-gemv_tile-revb,timed_endpoints,38368
-gemv_tile-revb,wire_length_um,403809
+gemv_tile-revb,power_mw,162.606
+gemv_tile-revb,setup_slack_ns,0.05523
+gemv_tile-revb,synth_cells,11261
+gemv_tile-revb,timed_endpoints,38393
+gemv_tile-revb,wire_length_um,405393

@@ -27,15 +27,20 @@ Releases are named by their commit: release 1.0 is commit 33e97df
 
 Revision B, to be released as 1.1, is an ECO on release 1.0's final tile
 database (interface document, section 14; block specification, section
-11). Run 12 ran the ECO stages of commit 39b5326 on the files of run 11's
-clean rebuild of release 1.0, and `signoff run` on the `gemv_tile-revb`
-configuration (commit b5572d4) gave `SIGNOFF PASS gemv_tile-revb: 30 passed` (`lock` compared, no pending item), with the ECO's bounds met as goals: no 1.0 cell moved, 156 cells added, 424 nets rerouted. Every own check passed on the ECO's
-database, `make handoff-revb` built and read back every view of both
-levels, and two further draws of the tile's DRC windows (`--seed 1` and
-`--seed 2`) passed. Run 12 is not a clean `make signoff`, which the
+11). Besides the AHB-Lite ERROR response and the identification codes, it
+holds `act_ready` low while a BIST start is judged, so that no beat of a
+vector that meets the start is lost, and clears the TAP's command sender by
+the core reset and in Test-Logic-Reset, so that it cannot act from its
+power-up state when `trst_n` is never asserted. Revision A keeps both
+defects. Run 13 rebuilt release 1.0 in an empty build from the committed
+files (the partition's sign-off again gave `SIGNOFF PASS gemv_partition: 29
+passed`, every recorded figure equal), ran the ECO stages of commit
+6ddd87d on it and `signoff run` on the `gemv_tile-revb` configuration:
+`SIGNOFF PASS gemv_tile-revb: 30 passed` (`lock` compared, no pending item),
+with the ECO's bounds met as goals and every own check passed. Run 13 is not a clean `make signoff`, which the
 specification asks for before a design counts as signed off, so revision B
-is not yet signed off. `signoff run --release` has not been run on it, and
-release 1.1 is not yet made (`runs/009_revision_b_signoff.rst`).
+is not yet signed off, and release 1.1 is not made
+(`runs/010_revision_b_mends.rst`).
 
 Release 1.0 is signed off. Run 10, a `make signoff` from a clean clone of
 commit 3d27f99 with an empty `build/`, gave `SIGNOFF PASS` at both levels,
@@ -48,32 +53,32 @@ passed, and every recorded figure equals `runs/signoff.csv`. The commits
 after 33e97df add revision B and change documents. Release 1.0's RTL,
 bench, constraints and flow scripts are unchanged.
 
-The table below gives each target against run 10 (release 1.0) and run 12
+The table below gives each target against run 10 (release 1.0) and run 13
 (revision B). The partition is the same in both. Runs are recorded in
 `runs/`.
 
-| Target | Limit | Release 1.0 (run 10) | Revision B (run 12) | Source |
+| Target | Limit | Release 1.0 (run 10) | Revision B (run 13) | Source |
 |---|---|---|---|---|
 | Sustained throughput | at least 60.8 MAC/cycle (95%) | 61.88 MAC/cycle (96.7%) | 61.88 MAC/cycle (96.7%) | bench `workload` |
 | Lanes per partition | 8 to 16 | 16 | 16 | bench `workload` |
 | Partition cells at synthesis | about 25,000 planned | 24,512 | 24,512 | sign-off `size` |
-| Setup, every mode, SS, extracted | closed | partition +30.0 ps; tile +68.0 ps | tile +53.4 ps | sign-off |
+| Setup, every mode, SS, extracted | closed | partition +30.0 ps; tile +68.0 ps | tile +55.2 ps | sign-off |
 | Hold, every mode, FF, extracted | closed | partition +1.5 ps; tile +8.0 ps | tile +8.0 ps | sign-off |
 | Flat setup and hold, every mode | closed | setup +54.0 ps (SS), hold +0.4 ps (FF) | setup +54.1 ps (SS), hold +4.3 ps (FF) | own check |
 | Core insertion delay, flat | at most 600 ps | 546.8 ps (SS), 374.1 ps (FF) | 546.8 ps (SS), 374.1 ps (FF) | own check |
 | Core clock skew, flat | at most 100 ps | 77.5 ps (SS), 48.3 ps (FF) | 77.5 ps (SS), 48.3 ps (FF) | own check |
-| SLVT share | at most 28% of cells | partition 23.2%, tile 13.2% | tile 13.3% | own check |
-| Hold buffers | at most 10% of cell area | partition 5.99%, tile 9.73% | tile 9.95% | own check |
+| SLVT share | at most 28% of cells | partition 23.2%, tile 13.2% | tile 13.4% | own check |
+| Hold buffers | at most 10% of cell area | partition 5.99%, tile 9.73% | tile 9.93% | own check |
 | Scan chains | 24, at most 1,200 flops, within 5% a level | 24; 743/744 in the partitions, 701/702 at the top | 24; 701 to 703 at the top | own check; scan chain documents |
 | Scan shift, final netlists | every chain | 24 of 24 chains pass (5 in the partition alone) | 24 of 24 chains pass | own check |
-| Control outputs known after reset | no unknown | 7 of 7 known in all 400 samples | 7 of 7 known in all 400 samples | own check |
+| Control outputs known after reset | no unknown | 7 of 7 known in all 400 samples | 7 of 7 known in all 400 samples, and 6 of 6 with `trst_n` high and `tck` stopped (`tdo` not judged) | own check |
 | BIST on the final netlist | passes, flags a stuck bit in each SRAM shape | `bist_tap`, `bist_stuck64`, `bist_stuck256` and `register_map` pass on the final netlists of both levels, from four start states each | the same runs pass on the tile's final netlist | sign-off gate-level runs |
 | Static IR drop at the workload | partition 0.5%, tile 1.9% (3% at 1.25 x power) | partition 0.25%; tile 1.24% VDD, 1.02% VSS | tile 1.24% | sign-off (estimate) |
-| DRC and LVS | clean | both levels pass, on the windows of 10 um that the command samples: 212 of the tile's 1,058 and 36 of the partition's 121 | tile passes on its 212 sampled windows, and on two further draws of 212 (`--seed 1`, `--seed 2`) | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | tile 28 and 17 | sign-off |
-| Coverage | 90% of lines and branches | tile 100% and 99.6%, partition 100% and 98.7% | tile 100% and 99.6% | sign-off |
+| DRC and LVS | clean | both levels pass, on the windows of 10 um that the command samples: 212 of the tile's 1,058 and 36 of the partition's 121 | tile passes on its 212 sampled windows (two further draws passed on run 12's database) | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | tile 27 and 17 | sign-off |
+| Coverage | 90% of lines and branches | tile 100% and 99.6%, partition 100% and 98.7% | tile 99.7% and 99.4% | sign-off |
 | Outline | partition at most 10,300 um2, tile 104,500 um2 | 10,088 and 102,387 um2 | tile 102,387 um2 | sign-off goals |
-| ECO bounds (revision B) | no 1.0 cell moved, at most 400 cells added and 1,500 nets rerouted | | 0 moved, 156 added, 23 removed, 424 nets rerouted | sign-off `frozen` and goals |
+| ECO bounds (revision B) | no 1.0 cell moved, at most 400 cells added and 1,500 nets rerouted | | 0 moved, 270 added, 76 removed, 761 nets rerouted | sign-off `frozen` and goals |
 
 Power and IR drop rest on the SRAMs' typical-only views with the specified
 macro power added, so they are estimates, as is the slack of paths that
@@ -85,12 +90,19 @@ Known weaknesses, none of them a target miss:
   0's partial-sum outputs into the result collector. The tile's own timing
   models the partition by its Liberty view and reads these paths with more
   slack, so only the flat check sees the margin. Revision B's corrected
-  partition views show these paths, and its ECO pads them: the worst of
-  them reads +9.1 ps flat at FF in run 12 (on the flow's parasitics of the
-  tile), and the worst flat hold is +4.3 ps on a scan path inside a
-  partition.
-- Revision B's hold buffers take 9.95% of the tile's cell area, against the
+  partition views show these paths, and its ECO pads them. In run 13 the
+  worst flat hold is +4.3 ps, on a scan path inside a partition; the
+  partial-sum paths were not read on their own (run 12: +9.1 ps).
+- Revision B's hold buffers take 9.93% of the tile's cell area, against the
   limit of 10%.
+- Revision B drops a TAP command that is in flight across a core reset
+  without setting `ERROR.command_aborted`, because the core reset clears
+  the TAP's command sender (interface document, section 11).
+- That five `tck` cycles with `tms` high clear a revision B sender that
+  powered up pending, before its request can rise, rests on reading the
+  RTL. The four-state check covers the power-up with `trst_n` high only
+  with `tck` stopped, because without `trst_n` a four-state simulation
+  keeps the TAP controller unknown.
 - A fabric reset of one cycle leaves a stale `ROUNDS` read in the first
   cycle after it, so the interface document asks for at least two cycles.
   The bench run `ahb_reset_pulse` shows it and is kept as a listed miss
@@ -98,6 +110,9 @@ Known weaknesses, none of them a target miss:
 - The tile's Liberty views, written as in release 1.0, carry one
   clock-to-output arc for each output, the late one, so hold at the tile's
   outputs is best judged on the netlist and SPEF.
+- On run 13's revision B database, the two further DRC draws and
+  `make handoff-revb` were not run again; the scan chain document and the
+  pin map were traced again from it.
 - The partition's own insertion delay is 276.8 ps at most and 254.0 ps on
   mean against the plan's 250 ps budget, and at the clock-tree stage the
   SRAM clock pins lead their driving registers by 20 to 34 ps against the
