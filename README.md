@@ -37,10 +37,10 @@ files (the partition's sign-off again gave `SIGNOFF PASS gemv_partition: 29
 passed`, every recorded figure equal), ran the ECO stages of commit
 6ddd87d on it and `signoff run` on the `gemv_tile-revb` configuration:
 `SIGNOFF PASS gemv_tile-revb: 30 passed` (`lock` compared, no pending item),
-with the ECO's bounds met as goals and every own check passed. Run 13 is not a clean `make signoff`, which the
-specification asks for before a design counts as signed off, so revision B
-is not yet signed off, and release 1.1 is not made
-(`runs/010_revision_b_mends.rst`).
+with the ECO's bounds met as goals and every own check passed. Run 13 is
+not a clean `make signoff`, which the specification asks for before a
+design counts as signed off, so revision B is not yet signed off, and
+release 1.1 is not made (`runs/010_revision_b_mends.rst`).
 
 Release 1.0 is signed off. Run 10, a `make signoff` from a clean clone of
 commit 3d27f99 with an empty `build/`, gave `SIGNOFF PASS` at both levels,
@@ -51,7 +51,9 @@ release 1.0 from a clean clone of 33e97df with `make signoff`: `SIGNOFF
 PASS` at both levels (28 and 29 passed, `lock` compared), every own check
 passed, and every recorded figure equals `runs/signoff.csv`. The commits
 after 33e97df add revision B and change documents. Release 1.0's RTL,
-bench, constraints and flow scripts are unchanged.
+bench, constraints and flow scripts are unchanged, and the four-state
+check runs on it as before (its power-up with `trst_n` high is run on
+revision B only).
 
 The table below gives each target against run 10 (release 1.0) and run 13
 (revision B). The partition is the same in both. Runs are recorded in
