@@ -84,7 +84,15 @@ Run                   Contents
                       ``tck`` cycles in Run-Test/Idle. No BIST may start,
                       ``act_ready`` stays high, and ``STATUS``, ``ERROR`` and
                       ``BIST_STATUS`` read 0. A TAP start against a partly
-                      loaded vector is then refused.
+                      loaded vector is then refused. Then 1 is shifted into
+                      ``BIST_CONTROL`` and the TAP waits in Exit1-DR through
+                      a core reset, leaves Update-DR on the second ``tck``
+                      edge after the release and stays in Run-Test/Idle for
+                      twelve ``tck`` cycles. The sender is still held on
+                      that edge (interface document, section 11), so again
+                      no BIST may start and the three registers read 0. A
+                      TAP start against a partly loaded vector is then
+                      refused again.
 ``bist_first_beats``  ``START_BIST`` from AHB-Lite, then a whole vector whose
                       beat 0 is offered 0 to 11 core cycles after the write
                       completes, at two phases of ``core_clk`` against

@@ -381,7 +381,7 @@
      repeat (8)
        u_jtag.go_idle();
      repeat (3) begin
-@@ -858,8 +996,67 @@
+@@ -858,8 +996,113 @@
      end
      tap_bist_status(status);
      if (status[21:0] !== 22'd0)
@@ -448,10 +448,56 @@
 +    core_reset(3);
 +    expect_status(7'h7F, 7'h00, "after the core reset that ends the step");
 +    expect_errors(8'h00, "after the core reset that ends the step");
++
++    // TAP start on the second tck edge after a core reset
++    //
++    // The TAP waits in Exit1-DR with 1 shifted in while the core resets, so
++    // the start is sampled on the second tck edge after the release, where
++    // the sender's synchronizer still holds it clear. Run-Test/Idle follows,
++    // not Test-Logic-Reset, so a start taken one edge early would go out
++    // once the quiet count ends.
++    wait_status(BUSY | RESULTS_PENDING | BIST_BUSY | COMMAND_PENDING, 7'h00, 20000, "idle tile");
++    tap_ir(BIST_CONTROL);
++    u_jtag.enter_shift(1'b0);
++    u_jtag.clock_bit(1'b1, 1'b1, out[0]);
++    core_reset(6);
++    core_cycles(10);
++
++    // act_ready watched from the Update-DR edge
++    ready_low_count = 0;
++    ready_watch     = 1'b1;
++    u_jtag.clock_tms(1'b1);
++    u_jtag.clock_tms(1'b0);
++    repeat (12)
++      u_jtag.go_idle();
++    core_cycles(300);
++    ready_watch = 1'b0;
++    if (ready_low_count != 0)
++      report($sformatf("act_ready low for %0d cycles after a TAP start on the second tck edge after reset",
++                       ready_low_count));
++    expect_status(7'h7F, 7'h00, "after a TAP start on the second tck edge after reset");
++    tap_bist_status(status);
++    if (status !== 32'd0)
++      report($sformatf("BIST_STATUS reads %h after a TAP start on the second tck edge after reset",
++                       status));
++    expect_errors(8'h00, "after a TAP start on the second tck edge after reset");
++
++    // The sender still takes a start, refused against a partly loaded vector
++    u_source.send(17, NORMAL_DATA, 0, 9);
++    wait_source();
++    tap_start_bist();
++    core_cycles(100);
++    tap_bist_status(status);
++    if (status !== 32'h0020_0000)
++      report($sformatf("BIST_STATUS reads %h after a TAP start with a partial vector", status));
++    expect_errors(BIST_REFUSED, "after a TAP start with a partial vector");
++    core_reset(3);
++    expect_status(7'h7F, 7'h00, "after the core reset that ends the step");
++    expect_errors(8'h00, "after the core reset that ends the step");
    endtask
  
    // TAP instructions and a passing BIST through the TAP
-@@ -1004,6 +1201,92 @@
+@@ -1004,6 +1247,92 @@
      expect_errors(8'h00, "after a vector that follows BIST");
    endtask
  
@@ -544,7 +590,7 @@
    // Flushed inputs and sums, cancellation, rounding carries, overflow,
    // special weights and infinite activations. The runs tap_reset and
    // bist_tap carry the vectors with infinities and NaNs in random places.
-@@ -1102,29 +1385,340 @@
+@@ -1102,29 +1431,340 @@
      wait_results();
      expect_errors(8'h00, "after CLEAR_ERRORS with START_GEMV");
  
@@ -895,7 +941,7 @@
      logic [11:0] unmapped [4];
      logic [63:0] out;
      logic [63:0] pattern;
-@@ -1133,9 +1727,9 @@
+@@ -1133,9 +1773,9 @@
      logic [31:0] data;
      int          length;
  
@@ -908,7 +954,7 @@
  
      // Reset values
      expect_register(ID_ADDRESS, ID_VALUE, "ID at reset");
-@@ -1145,8 +1739,9 @@
+@@ -1145,8 +1785,9 @@
      expect_register(STATUS_ADDRESS, 32'd0, "STATUS at reset");
      expect_register(ERROR_ADDRESS, 32'd0, "ERROR at reset");
      expect_register(BIST_FAIL_ADDRESS, 32'd0, "BIST_FAIL at reset");
@@ -919,7 +965,7 @@
  
      // Writable fields, one bit set and one bit clear at a time
      for (int i = 0; i < 10; i++) begin
-@@ -1164,18 +1759,18 @@
+@@ -1164,18 +1805,18 @@
      end
      expect_register(ROUNDS_ADDRESS, 32'h1FF, "ROUNDS after the LATENCY writes");
  
@@ -943,7 +989,7 @@
      end
      expect_register(ROUNDS_ADDRESS, 32'h2AA, "ROUNDS after writes to other words");
      expect_register(LATENCY_ADDRESS, 32'h015, "LATENCY after writes to other words");
-@@ -1242,9 +1837,9 @@
+@@ -1242,9 +1883,9 @@
        report($sformatf("BIST_STATUS reads %h after BIST with 256 x 64 faults", status));
  
      // Read-only fields hold their set bits against writes from either port
@@ -956,7 +1002,7 @@
      expect_register(STATUS_ADDRESS, 32'(BIST_DONE | BIST_FAILED), "STATUS after writing zeros");
      expect_register(ERROR_ADDRESS, 32'(BIST_REFUSED), "ERROR after writing zeros");
      expect_register(BIST_FAIL_ADDRESS, 32'h0_FFFF, "BIST_FAIL after writing zeros");
-@@ -1292,6 +1887,7 @@
+@@ -1292,6 +1933,7 @@
      expect_register(ROUNDS_ADDRESS, 32'h001, "ROUNDS after a fabric reset");
      expect_register(LATENCY_ADDRESS, 32'h010, "LATENCY after a fabric reset");
      expect_register(BIST_FAIL_ADDRESS, 32'h7_0000, "BIST_FAIL after a fabric reset");
@@ -964,7 +1010,7 @@
      expect_status(7'h7F, BIST_DONE | BIST_FAILED, "after a fabric reset");
  
      // A command written while the core is in reset stays pending
-@@ -1325,6 +1921,42 @@
+@@ -1325,6 +1967,42 @@
      expect_errors(8'h00, "after the register map");
    endtask
  
@@ -1007,7 +1053,7 @@
    // ==========================================================================
    // Sequence
    // ==========================================================================
-@@ -1346,6 +1978,8 @@
+@@ -1346,6 +2024,8 @@
    initial begin
      logic [31:0] data;
      int          total;
@@ -1016,7 +1062,7 @@
  
      // Every domain starts in reset. The fabric leaves reset after the core,
      // so the core's side of the handshake first waits for it.
-@@ -1361,21 +1995,15 @@
+@@ -1361,21 +2041,15 @@
      expect_status(7'h7F, 7'h00, "after reset");
      expect_errors(8'h00, "after reset");
  
