@@ -168,7 +168,14 @@ Five of the six survivors are those that the verification document lists
 in section 7. The sixth is new with the patch: ``first_stage`` of the TAP
 sender's reset synchronizer never reset, which releases the sender one
 ``tck`` edge early. Only a start whose Update-DR ends on the second
-``tck`` edge after the core reset ends can show it. ``frozen`` counts 761
+``tck`` edge after the core reset ends can show it. A check added to
+``tap_core_reset`` after this run (commit 53be758) does that. With it the
+bench passes on the patched RTL (``PASS bench 17 of 17``), and with the
+mutant applied by hand to a copy it fails::
+
+   ERROR 8567.0 ns tap_core_reset: act_ready low for 387 cycles after a TAP start on the second tck edge after reset
+
+The mutation check itself was not run again. ``frozen`` counts 761
 rerouted nets where the route stage rerouted 698; as in run 12, the
 difference was not traced.
 
