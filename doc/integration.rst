@@ -224,7 +224,12 @@ Code    Instruction       Function
                           in flight for six tck rising edges after
                           Update-DR (up to eight while an AHB-Lite
                           command is performed), and a start sent in
-                          that time is ignored without a flag.
+                          that time is ignored without a flag. On
+                          revision B, a start sent after a core reset
+                          and before the tenth tck rising edge after
+                          the third ``core_clk`` edge that samples
+                          ``core_rst_n`` high is held until that edge
+                          (interface document, section 11).
 1001    ``BIST_STATUS``   reads fail bits 18:0, busy, done and refused
 others  ``BYPASS``        1-bit bypass
 ======  ================  ===========================================

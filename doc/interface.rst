@@ -128,8 +128,9 @@ the tile until the next start takes it.
 ``act_ready`` is high except in the following cases:
 
 * while the vector-ready flag is set;
-* in the cycle after beat 254 is taken, and from then on in every other cycle
-  until beat 255 is taken;
+* at the second edge after the one that takes beat 254, whatever beat comes
+  at the edge between, and from then on at every other edge until beat 255 is
+  taken;
 * for three cycles when a ``START_BIST`` command reaches its BIST step, and on
   until the run ends if the start is accepted (section 9);
 * while BIST runs;
@@ -445,7 +446,9 @@ from the third ``core_clk`` edge of reset and releases it at the second tck
 rising edge after the third ``core_clk`` edge that samples ``core_rst_n``
 high. A ``START_BIST`` sent while the core is in reset, or before that
 release, is dropped, and a TAP command in flight across a core
-reset is dropped without a flag.
+reset is dropped without a flag. One sent from the third to the ninth tck
+rising edge after that ``core_clk`` edge is held until the tenth, so tck must
+run to it, and stays in flight for the six rises after it.
 
 The data registers are listed below.
 
