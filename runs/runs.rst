@@ -51,6 +51,9 @@ Run  Commit   Level           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 13   10fef15  gemv_tile       ECO, routed   +22.8     0         +8.0       0         0    2,287
 13   6ddd87d  revision B      ECO, routed   +17.8     0         +8.0       0         0    2,305
 13   6ddd87d  revision B      sign-off      +55.2     0         +8.0       0         0    2,305
+14   8b33b10  gemv_partition  sign-off      +30.0     0         +1.5       0         0    3,826
+14   8b33b10  revision B      ECO, routed   +17.8     0         +8.0       0         0    2,305
+14   8b33b10  revision B      sign-off      +55.2     0         +8.0       0         0    2,305
 ===  =======  ==============  ============  ========  ========  =========  ========  ===  ==========
 
 Release 1.0 is commit 33e97df. In run 11 it was rebuilt by a clean
@@ -62,7 +65,9 @@ checker found no fault on a rerouted net, and revision B was judged by
 sign-off on the same rebuild. In run 13 release 1.0 was rebuilt in an empty
 working build from the files of commit 10fef15, whose release 1.0 sources
 and scripts are those of 33e97df, and revision B, with its two RTL mends,
-was run as an ECO on it and judged by sign-off.
+was run as an ECO on it and judged by sign-off. Run 14 is a clean ``make signoff``
+of commit 8b33b10, whose databases equal run 13's, with the release run of
+revision B beside it.
 
 The records are:
 
@@ -76,3 +81,4 @@ The records are:
 * run 11, the rebuild of release 1.0 and revision B as an ECO on it: ``008_revision_b_eco.rst``
 * run 12, revision B routed in rounds, judged by sign-off and handed off: ``009_revision_b_signoff.rst``
 * run 13, revision B with the BIST hold and the TAP sender reset: ``010_revision_b_mends.rst``
+* run 14, the clean ``make signoff`` of both revisions and release 1.1: ``011_revision_b_clean_run.rst``

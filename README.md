@@ -25,22 +25,24 @@ of run 10 on the final netlists.
 Releases are named by their commit: release 1.0 is commit 33e97df
 (revision A).
 
-Revision B, to be released as 1.1, is an ECO on release 1.0's final tile
+Revision B, released as 1.1, is an ECO on release 1.0's final tile
 database (interface document, section 14; block specification, section
 11). Besides the AHB-Lite ERROR response and the identification codes, it
 holds `act_ready` low while a BIST start is judged, so that no beat of a
 vector that meets the start is lost, and clears the TAP's command sender by
 the core reset and in Test-Logic-Reset, so that it cannot act from its
 power-up state when `trst_n` is never asserted. Revision A keeps both
-defects. Run 13 rebuilt release 1.0 in an empty build from the committed
-files (the partition's sign-off again gave `SIGNOFF PASS gemv_partition: 29
-passed`, every recorded figure equal), ran the ECO stages of commit
-6ddd87d on it and `signoff run` on the `gemv_tile-revb` configuration:
-`SIGNOFF PASS gemv_tile-revb: 30 passed` (`lock` compared, no pending item),
-with the ECO's bounds met as goals and every own check passed. Run 13 is
-not a clean `make signoff`, which the specification asks for before a
-design counts as signed off, so revision B is not yet signed off, and
-release 1.1 is not made (`runs/010_revision_b_mends.rst`).
+defects. Run 14 is a `make signoff` from a clean clone of commit 8b33b10
+with an empty `build/`. Its databases equal run 13's. It gave `SIGNOFF PASS
+gemv_partition: 28 passed` and `SIGNOFF PASS gemv_tile-revb: 30 passed`,
+and `signoff run --release` on the same build, started from commit
+0296df7, gave `SIGNOFF PASS gemv_tile-revb: 31 passed` with `lock`,
+`levels` and `record` compared. Every own check passed on both revisions'
+databases, `make handoff-revb` read back every view, and two further DRC
+draws passed. The release 1.0 tile's sign-off in run 14 had not ended when
+this was written, so `make signoff` has no exit status on record
+(`runs/011_revision_b_clean_run.rst`). Release 1.1 is the commit that
+adds that record.
 
 Release 1.0 is signed off. Run 10, a `make signoff` from a clean clone of
 commit 3d27f99 with an empty `build/`, gave `SIGNOFF PASS` at both levels,
@@ -55,11 +57,11 @@ bench, constraints and flow scripts are unchanged, and the four-state
 check runs on it as before (its power-up with `trst_n` high is run on
 revision B only).
 
-The table below gives each target against run 10 (release 1.0) and run 13
-(revision B). The partition is the same in both. Runs are recorded in
+The table below gives each target against run 10 (release 1.0) and run 14
+(revision B, the same figures as run 13). The partition is the same in both. Runs are recorded in
 `runs/`.
 
-| Target | Limit | Release 1.0 (run 10) | Revision B (run 13) | Source |
+| Target | Limit | Release 1.0 (run 10) | Revision B (run 14) | Source |
 |---|---|---|---|---|
 | Sustained throughput | at least 60.8 MAC/cycle (95%) | 61.88 MAC/cycle (96.7%) | 61.88 MAC/cycle (96.7%) | bench `workload` |
 | Lanes per partition | 8 to 16 | 16 | 16 | bench `workload` |
@@ -76,8 +78,8 @@ The table below gives each target against run 10 (release 1.0) and run 13
 | Control outputs known after reset | no unknown | 7 of 7 known in all 400 samples | 7 of 7 known in all 400 samples, and 6 of 6 with `trst_n` high and `tck` stopped (`tdo` not judged) | own check |
 | BIST on the final netlist | passes, flags a stuck bit in each SRAM shape | `bist_tap`, `bist_stuck64`, `bist_stuck256` and `register_map` pass on the final netlists of both levels, from four start states each | the same runs pass on the tile's final netlist | sign-off gate-level runs |
 | Static IR drop at the workload | partition 0.5%, tile 1.9% (3% at 1.25 x power) | partition 0.25%; tile 1.24% VDD, 1.02% VSS | tile 1.24% | sign-off (estimate) |
-| DRC and LVS | clean | both levels pass, on the windows of 10 um that the command samples: 212 of the tile's 1,058 and 36 of the partition's 121 | tile passes on its 212 sampled windows (two further draws passed on run 12's database) | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | tile 27 and 17 | sign-off |
+| DRC and LVS | clean | both levels pass, on the windows of 10 um that the command samples: 212 of the tile's 1,058 and 36 of the partition's 121 | tile passes on its 212 sampled windows, and on two further draws | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, tile 28 and 17 | tile 28 and 17 | sign-off |
 | Coverage | 90% of lines and branches | tile 100% and 99.6%, partition 100% and 98.7% | tile 99.7% and 99.4% | sign-off |
 | Outline | partition at most 10,300 um2, tile 104,500 um2 | 10,088 and 102,387 um2 | tile 102,387 um2 | sign-off goals |
 | ECO bounds (revision B) | no 1.0 cell moved, at most 400 cells added and 1,500 nets rerouted | | 0 moved, 270 added, 76 removed, 761 nets rerouted | sign-off `frozen` and goals |
@@ -92,7 +94,7 @@ Known weaknesses, none of them a target miss:
   0's partial-sum outputs into the result collector. The tile's own timing
   models the partition by its Liberty view and reads these paths with more
   slack, so only the flat check sees the margin. Revision B's corrected
-  partition views show these paths, and its ECO pads them. In run 13 the
+  partition views show these paths, and its ECO pads them. In run 14 the
   worst flat hold is +4.3 ps, on a scan path inside a partition; the
   partial-sum paths were not read on their own (run 12: +9.1 ps).
 - Revision B's hold buffers take 9.93% of the tile's cell area, against the
@@ -112,9 +114,6 @@ Known weaknesses, none of them a target miss:
 - The tile's Liberty views, written as in release 1.0, carry one
   clock-to-output arc for each output, the late one, so hold at the tile's
   outputs is best judged on the netlist and SPEF.
-- On run 13's revision B database, the two further DRC draws and
-  `make handoff-revb` were not run again; the scan chain document and the
-  pin map were traced again from it.
 - The partition's own insertion delay is 276.8 ps at most and 254.0 ps on
   mean against the plan's 250 ps budget, and at the clock-tree stage the
   SRAM clock pins lead their driving registers by 20 to 34 ps against the
