@@ -23,7 +23,7 @@ of run 10 on the final netlists.
 ## Status
 
 Releases are named by their commit: release 1.0 is commit 33e97df
-(revision A).
+(revision A), and release 1.1 is commit dcd1f14 (revision B).
 
 Revision B, released as 1.1, is an ECO on release 1.0's final tile
 database (interface document, section 14; block specification, section
